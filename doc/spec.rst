@@ -1,0 +1,738 @@
+=========================
+Penpont-MKR specification
+=========================
+
+Penpont-MKR is the time-correlated spectrum marker engine of the acquisition
+ASIC. It takes the RF down-converter's I/Q stream, cuts it into frames of N
+samples with 50% overlap, windows each frame, runs a streaming FFT, finds the
+peak and four user markers of every frame, places analog and digital trigger
+events at their sample within the frame, raises an RF trigger when a marker
+crosses its threshold, and writes one 256-bit record per frame into a
+256-frame history that the acquisition memory fabric reads over AXI4-Stream.
+
+The block is one flat level, ``penpont_mkr``, implemented in ASAP7 and signed
+off at SS 0.63 V 100 C for setup and at SS and FF for hold. The limits that
+the block is held to are the specification's limits file
+(``signoff/penpont_mkr.limits.toml``). The plan behind this document is the
+Penpont-MKR architecture note; the customer's text is the Penpont-MKR
+requirements.
+
+Parameters
+==========
+
+================ ======= =====================================================
+parameter        value   meaning
+================ ======= =====================================================
+``FFT_POINTS``   256     N, the FFT length; the RTL and the model accept 128,
+                         256 and 512, and the layout is built at 256
+hop              N/2     samples between the first samples of two frames
+================ ======= =====================================================
+
+At N = 256 every memory maps onto a kit macro. At 128 and 512 the memory
+wrappers fall back to flip-flop arrays, because the kit has no 256-word
+two-port memory and the twiddle tables change size.
+
+Ports
+=====
+
+Every input is sampled and every output is driven by a register of its own
+clock, except the clocks, the resets, ``scan_en`` and ``test_mode``.
+
+=================== ===== ====== ======== =====================================
+port                dir   width  clock    function
+=================== ===== ====== ======== =====================================
+clk_rf              in    1             RF clock, 1.0625 GHz
+rst_rf_n            in    1      async    clk_rf domain reset, active low
+rf_iq_valid         in    1      clk_rf   sample valid, at most every other cycle
+rf_iq_data          in    32     clk_rf   I in 31:16, Q in 15:0, two's complement
+rf_trig             out   1      clk_rf   one-cycle RF trigger pulse
+rf_trig_marker      out   5      clk_rf   points that crossed, valid with rf_trig
+clk_acq             in    1             analog trigger clock, 625 MHz
+rst_acq_n           in    1      async    clk_acq domain reset
+acq_evt_valid       in    1      clk_acq  analog event valid
+acq_evt_ready       out   1      clk_acq  analog event ready
+acq_evt_time        in    48     clk_acq  event timestamp in samples
+clk_dig             in    1             digital trigger clock, 500 MHz
+rst_dig_n           in    1      async    clk_dig domain reset
+dig_evt_valid       in    1      clk_dig  digital event valid
+dig_evt_ready       out   1      clk_dig  digital event ready
+dig_evt_time        in    48     clk_dig  event timestamp in samples
+clk_mem             in    1             record clock, 800 MHz
+rst_mem_n           in    1      async    clk_mem domain reset
+rec_tvalid          out   1      clk_mem  AXI4-Stream valid
+rec_tready          in    1      clk_mem  AXI4-Stream ready
+rec_tdata           out   64     clk_mem  record beat
+rec_tlast           out   1      clk_mem  last beat of a record
+pclk                in    1             APB clock, 100 MHz
+rst_apb_n           in    1      async    pclk domain reset
+apb_psel            in    1      pclk     APB select
+apb_penable         in    1      pclk     APB enable
+apb_pwrite          in    1      pclk     APB write
+apb_paddr           in    12     pclk     byte address, bits 1:0 ignored
+apb_pwdata          in    32     pclk     write data
+apb_prdata          out   32     pclk     read data
+apb_pready          out   1      pclk     transfer done
+apb_pslverr         out   1      pclk     transfer refused
+scan_en             in    1      static   scan shift enable
+test_mode           in    1      static   test mode, opens every clock gate
+scan_in             in    8      per chain scan chain inputs
+scan_out            out   8      per chain scan chain outputs
+=================== ===== ====== ======== =====================================
+
+Scan chains 0 to 3 are clocked by clk_rf, 4 by clk_mem, 5 by clk_acq, 6 by
+clk_dig and 7 by pclk. In the RTL ``scan_out`` is driven low; the chains are
+stitched after placement.
+
+Clocks and modes
+================
+
+========= ========= ========= =================================================
+clock     frequency period    contents
+========= ========= ========= =================================================
+clk_rf    1.0625GHz 941 ps    input, window, FFT, trace, alignment, record
+                              assembly, FIFO read sides, clk_rf side of the bridge
+clk_acq   625 MHz   1600 ps   analog event link
+clk_dig   500 MHz   2000 ps   digital event link
+clk_mem   800 MHz   1250 ps   record banks and stream
+pclk      100 MHz   10 ns     APB registers
+========= ========= ========= =================================================
+
+The five clocks are mutually asynchronous. Setup uncertainty is 3% of each
+period and hold uncertainty is 8 ps. In the ``shift`` mode every clock runs at
+100 MHz with ``scan_en`` and ``test_mode`` at 1. The ``func`` mode has both at 0.
+
+Clock gates
+-----------
+
+clk_rf is built as a planned trunk. The root gate sits beside the clk_rf pin
+and stops the whole domain. The trunk carries the root's output east to three
+regional gates, each at the west edge of its region, with an ordinary tree
+below each.
+
+======== ============================================ =========================
+gate     drives                                       enable register clocked by
+======== ============================================ =========================
+root     the trunk                                    clk_rf (ungated)
+A        input unit, window unit, overlap buffer,     trunk
+         window table
+F        FFT, delay lines, twiddle tables             trunk
+T        trace, alignment, record assembly, FIFO      trunk
+         read sides, bridge data registers
+mem      record banks, ring and stream registers      clk_mem (ungated)
+======== ============================================ =========================
+
+Every enable is the Q output of a flip-flop placed beside its gate, with no
+logic between the flip-flop and the gate. The enables are:
+
+===== =========================================================================
+gate  open (enable register set) while
+===== =========================================================================
+root  RF channel on, or any unit busy, or a bridge access to clk_rf pending,
+      or the drain timer running, or the reset hold of clk_rf
+A     RF channel on, or the input or window unit busy, or a bridge access to
+      the window table pending, or the reset hold of clk_rf
+F     the window or FFT unit busy, or a bridge access to a twiddle table
+      pending, or the reset hold of clk_rf
+T     RF channel on, or the FFT, trace, alignment or record unit busy, or a
+      bridge access to a clk_rf register pending, or the reset hold of clk_rf
+mem   a record write or a stream read pending, or a bridge access to clk_mem
+      pending, or the reset hold of clk_mem
+all   ``test_mode``
+===== =========================================================================
+
+The reset hold of a clock is true while its own reset, or the reset of any
+crossing that has a side in that clock, is asserted inside the design, and for
+16 cycles of that ungated clock after it is released. It is generated on the
+ungated clock. This opens the gates for every synchronously reset flip-flop
+behind them (DR-1), including the clk_rf side of an event FIFO that a clk_acq
+or clk_dig reset clears while the RF channel is off.
+
+The drain timer is loaded with 64 when the RF channel bit falls in clk_rf and
+counts down to 0. It keeps the root open long enough for the event links to
+see the channel off and for their last writes to reach the FIFO read sides.
+
+A unit is busy while it holds a frame, a sample of a frame, a pending record or
+a pending table access. Each unit's busy flag is a register of its own clock.
+
+The only flip-flops on the ungated clk_rf net are the root enable register,
+the reset synchronizers and reset hold counters, the RF channel synchronizer,
+the drain timer, and the request synchronizers of the bridge into clk_rf.
+
+Resets
+======
+
+Each domain has its own active-low reset port. Each is asserted
+asynchronously into ``mkr_reset_sync``, which releases it synchronously and
+then passes it through two plain flip-flops, so that inside the design both the
+assertion and the release of every reset happen on a clock edge. All other
+flip-flops use synchronous reset.
+
+Each crossing is reset as one unit. Its two sides take the AND of both
+domains' reset ports, synchronized into each clock. The port of a crossing
+answers no transfer while either side is in reset: ``acq_evt_ready``,
+``dig_evt_ready``, ``apb_pready`` and ``rec_tvalid`` stay low.
+
+=========== ====================================== ==============================
+reset       clears                                 minimum length
+=========== ====================================== ==============================
+rst_rf_n    every clk_rf register, both event      8 pclk cycles (80 ns); in the
+            FIFOs, the record crossing, the        shift mode 8 cycles of 10 ns
+            clk_rf bridge
+rst_acq_n   the analog link and its FIFO           8 clk_acq cycles (12.8 ns)
+rst_dig_n   the digital link and its FIFO          8 clk_dig cycles (16 ns)
+rst_mem_n   ring, stream, record crossing,         8 pclk cycles (80 ns)
+            clk_mem bridge
+rst_apb_n   registers, configuration staging,      8 pclk cycles (80 ns)
+            both bridges
+=========== ====================================== ==============================
+
+A reset is held for at least its minimum length, counted in cycles of the
+slowest clock on either side of every crossing that it clears, so that the
+AND of two resets is seen by both synchronizers.
+
+The outcome of a reset of one domain alone:
+
+* rst_rf_n: every frame in flight, every queued event and any record not yet
+  acknowledged by clk_mem are lost. The register copy of the RF channel bit
+  (pclk) is kept, so with the channel on the input unit waits for a new
+  stream start and loads the sample counter with the start timestamp again.
+  The records already in the ring are kept and streamed.
+* rst_acq_n or rst_dig_n: that link's queued events are lost and its counters
+  cleared. The other link and the RF path run on.
+* rst_mem_n: the ring and its history are emptied and a record in transit on
+  the stream is abandoned. A record that clk_rf has requested and clk_mem has
+  not acknowledged is ended on the clk_rf side and counted in REC_LOST, so the
+  frame in flight ends and the root gate can close. Records of later frames
+  are written as usual.
+* rst_apb_n: the configuration staging registers, CTRL and the start
+  timestamp return to their reset values. The RF channel bit returns to 0, so
+  the channel is switched off as if software had cleared it. An APB transfer in
+  progress is abandoned; a bridge access in flight completes on the far side
+  and its answer is dropped.
+
+Transfers accepted before a reset reaches the logic behind a port may be lost.
+In the first cycle after a reset's release the port accepts transfers as usual.
+
+RF channel
+==========
+
+CTRL.RF_ON is set and cleared over APB and synchronized into clk_rf, clk_acq
+and clk_dig. The clk_rf copy runs on the ungated clock.
+
+Switching on. The input unit empties the overlap buffer, loads the sample
+counter with START_TS and waits for a stream start. A stream start is a cycle
+with ``rf_iq_valid`` high after at least two consecutive cycles with
+``rf_iq_valid`` low. That sample is the channel's first sample and has the
+timestamp START_TS. The down-converter must begin its stream at the sample
+whose time it has written to START_TS. The same wait for a stream start
+follows the release of rst_rf_n while the channel is on.
+
+Running. Every sample with ``rf_iq_valid`` high is taken and increments the
+48-bit sample counter, which is the timestamp of the next sample. Comparisons
+of timestamps are modulo 2^48.
+
+Switching off. Intake stops in the cycle in which the clk_rf copy of RF_ON
+falls. The frame whose last sample has not been taken is discarded. Every
+complete frame drains to its record and its RF trigger. The root gate then
+closes once all units are idle and the drain timer has expired.
+
+Frames
+======
+
+Frame k (k = 0, 1, ...) after a stream start covers samples S + kN/2 to
+S + kN/2 + N - 1, where S is the timestamp of the first sample. Every sample
+after the first N/2 falls in two frames. Frame k opens when its first sample
+is taken and is complete when its last sample is taken. The input unit numbers
+frames with a 16-bit frame tag that increments for every frame opened and is
+cleared only by rst_rf_n.
+
+Overlap buffer
+--------------
+
+The overlap buffer is a 128 x 64 two-port memory. Word w holds samples 2w and
+2w + 1 of the stream modulo N (sample of timestamp offset j = t - S lies in
+word (j mod N) / 2), with the even sample in bits 31:0 and the odd sample in
+bits 63:32, each as I in 31:16 and Q in 15:0. A word is written once both its
+samples have been taken.
+
+A frame is read once its last sample's word has been written, one word every
+two cycles, so that the window unit receives one sample per cycle in natural
+order. The read of word w of frame k comes at most 2w + 2 cycles after the
+read starts. The write of the word that replaces it (samples of frame k + 2)
+comes at least 4w + 4 cycles after the read starts, because new samples arrive
+at most one every two cycles. A read and a write of one address never fall in
+one cycle.
+
+Window
+------
+
+The window table is a 256 x 32 single-port memory holding 512 / N windows of
+N / 2 words each (two windows at N = 256). Word w of window b, at address
+b N/2 + w, holds the unsigned 16-bit coefficient of sample 2w in bits 15:0 and
+that of sample 2w + 1 in bits 31:16. The active window is chosen by the
+configuration (CFG_WINDOW) and changes only at a frame boundary.
+
+For sample j of a frame with components x (I or Q, signed 16 bits) and
+coefficient c (unsigned 16 bits), the window output is::
+
+  y = (x * c + 1) >>> 1          (31 significant bits, carried as 32)
+
+The table is read once every two cycles. An APB access to the table uses a
+cycle that the frame read leaves free.
+
+FFT
+===
+
+The FFT is a radix-2^2 single-path delay feedback pipeline that takes one
+sample per cycle in natural order and delivers bins in bit-reversed order:
+output position t (0 to N - 1) of a frame holds bin bitrev(t), with
+log2(N)-bit reversal. The arithmetic below defines the result bit for bit; the
+reference model computes it on whole arrays, and any pipeline that performs the
+same operations on the same values gives the same output.
+
+Stages
+------
+
+The log2(N) butterfly stages are taken in pairs. Pair p (p = 1, 2, ...)
+works on blocks of M = N / 4^(p-1) positions. When log2(N) is odd the last
+stage is a single radix-2 stage on blocks of two.
+
+First stage of a pair (BF2I), for every block and j in 0 to M/2 - 1::
+
+  a = x[j],  b = x[j + M/2]
+  x[j] = a + b,  x[j + M/2] = a - b
+
+Second stage of a pair (BF2II), for each half of the block (offset h = 0 or
+M/2) and j in 0 to M/4 - 1::
+
+  a = x[h + j],  b = x[h + j + M/4]
+  if h = M/2:  b = (b.im, -b.re)            multiplication by -j
+  x[h + j] = a + b,  x[h + j + M/4] = a - b
+
+The final radix-2 stage (odd log2(N)) is a BF2I stage on blocks of two.
+
+Twiddle multiplication follows every pair whose block M is 8 or more. Position
+t of the block, with quarter q = t div (M/4) and n = t mod (M/4), is
+multiplied by W_M^e with e = n * (0, 2, 1, 3)[q] and W_M = exp(-j 2 pi / M).
+
+At N = 256 the pairs are M = 256, 64, 16 and 4, so three multipliers follow
+stages 2, 4 and 6. At N = 128 they are M = 128, 32 and 8 and a radix-2 stage;
+at N = 512, M = 512, 128, 32 and 8, four multipliers, and a radix-2 stage.
+
+Scaling and widths
+------------------
+
+All values are two's complement integers. ``r >>> s`` is an arithmetic shift.
+
+=============================== ======================================== =======
+step                            operation                                width
+=============================== ======================================== =======
+window output                   see Window                               31
+stage 1 (BF2I)                  a + b, a - b                             32
+stage 2 (BF2II)                 (a + b + 1) >>> 1, (a - b + 1) >>> 1     32
+multiplier input                (v + 2^(s-1)) >>> s, s = width - 18     18
+multiplier output               see below                                22
+each later stage                a + b, a - b                             +1 bit
+FFT output                      sign-extended                            24
+=============================== ======================================== =======
+
+The multiplier input shift s is 14 after stage 2 and 6 after every later pair
+(whose output is 24 bits wide). For an input a + jb and a twiddle factor with
+integer parts C and S (below)::
+
+  re = (a*C + b*S + 512) >>> 10
+  im = (b*C - a*S + 512) >>> 10
+
+These bounds follow from a component bound of 2^30 at the window output, a
+doubling per stage, the halving in stage 2 and a growth of at most sqrt(2) in
+each multiplier. Every value written to a delay line fits its width: stage 1
+and stage 2 store 32-bit components, stage 3 stores 23-bit components (inputs
+of 22 bits and differences of 23). A full-scale tone under a rectangular
+window reaches 2^31 - 2^16 at stage 1 and stays below 2^31 after stage 2
+(DR-7).
+
+At N = 256 the output of stage 8 is 24 bits. At 128 and 512 the final
+radix-2 stage gives 23 bits, sign-extended to 24.
+
+Twiddle factors
+---------------
+
+For a factor W_M^e with theta = 2 pi e / M::
+
+  C = clamp(round(8192 cos theta)),  S = clamp(round(8192 sin theta))
+
+where round is to the nearest integer and clamp limits to -8192 to 8191.
+
+The first multiplier reads twiddle table 0, which holds one quarter wave of
+W_N: word r (0 to N/4 - 1) holds C in bits 27:14 and S in bits 13:0 for
+e = r. For e = qN/4 + r the multiplier uses (C, S) for q = 0, (-S, C) for
+q = 1 and (-C, -S) for q = 2, from word r. The second multiplier reads twiddle
+table 1, word e of which holds the factor W_(N/4)^e directly, for e from 0 to
+N/4 - 1. The third and fourth multipliers use constants of W_M in logic,
+computed by the same formula.
+
+The tables are loaded over APB. The values above are the ones that software
+loads and that the reference model assumes; the hardware uses whatever the
+tables hold.
+
+Delay lines
+-----------
+
+At N = 256 the delay lines are 128, 64, 32, 16, 8, 4, 2 and 1 samples. The
+three longest are two-port memories (128 x 64, 64 x 64 and 32 x 46) with one
+read and one write every cycle; the rest are flip-flops. Each memory loop
+(read, butterfly, write back) registers the memory output and the butterfly
+output, and the memory part of the delay is shortened by the registers in the
+loop so that the loop still holds exactly D samples. The read and write
+addresses of a loop differ by the constant number of registers in the loop,
+so a read and a write of one address never fall in one cycle.
+
+Trace
+=====
+
+For every output bin the trace unit computes the power and its level in dB.
+
+Power and level
+---------------
+
+For FFT output components I and Q (24 bits each)::
+
+  P = I*I + Q*Q                                 (47 bits, unsigned)
+
+The level A is a 14-bit unsigned value in units of 1/64 dB relative to a
+power of 1::
+
+  if P = 0:  A = 0
+  e = position of the leading one of P          (0 to 46)
+  m = the 6 bits below the leading one          (zeros shifted in when e < 6)
+  L = 256 e + T[m]
+  A = (L * 3083 + 2048) >> 12
+
+T[m] = round(256 log2(1 + m/64)) for m = 0 to 63:
+
+.. code-block:: text
+
+   0   6  11  17  22  28  33  38  44  49  54  59  63  68  73  78
+  82  87  92  96 100 105 109 113 118 122 126 130 134 138 142 146
+ 150 154 157 161 165 169 172 176 179 183 186 190 193 197 200 203
+ 207 210 213 216 220 223 226 229 232 235 238 241 244 247 250 253
+
+Peak and markers
+----------------
+
+The five points of a frame are the peak (point 0) and markers 0 to 3
+(points 1 to 4). The signed frequency of bin k is k for k < N/2 and k - N
+otherwise. A marker is configured by its signed frequency f (-N/2 to N/2 - 1)
+and captures bin f mod N.
+
+The peak is the bin with the greatest level. It starts as the first bin in
+output order (bin 0) and is replaced only by a strictly greater level, so of
+equal levels the one that comes first in output order wins. Output order is
+bit-reversed bin order.
+
+Flag i of a frame is set when trigger enable i is set and the level of point
+i is at least threshold i. When any flag of a frame is set, ``rf_trig`` is
+high for exactly one cycle and ``rf_trig_marker`` carries the five flags
+(bit 0 is the peak) in that cycle; both are 0 otherwise. The pulse comes
+exactly L_trig cycles after the frame's last sample is taken, where the last
+sample is taken at the clk_rf edge that registers it at the port and the
+pulse is counted at the edge that registers it in the output flip-flop.
+L_trig is the same for every frame and at most N + 44 cycles (300 at
+N = 256).
+
+Phase
+-----
+
+The phase of each point is computed after the frame's last bin by one
+iterative CORDIC shared by the five points, in at most 16 cycles a point.
+For a point with components I and Q (24 bits)::
+
+  x = I, y = Q, z = 0                         x and y carried in 27 bits
+  if x < 0:  x = -x, y = -y, z = 32768        z is 16 bits and wraps
+  for i = 0 to 13 (x, y, z from the previous step):
+    if y >= 0:  x = x + (y >>> i), y = y - (x >>> i), z = z + ATAN[i]
+    else:       x = x - (y >>> i), y = y + (x >>> i), z = z - ATAN[i]
+  phase = ((z + 8) mod 65536) >> 4            12 bits, 2048 means -pi
+
+ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+(round(65536 atan(2^-i) / (2 pi))). The phase is read as a signed 12-bit
+value in units of 2 pi / 4096. A point of zero power gives the phase that the
+iteration yields (z = 8192 + 4836 + ... accumulated with y = 0 taken as
+positive).
+
+Events
+======
+
+Links
+-----
+
+Each link (analog on clk_acq, digital on clk_dig) is a valid/ready input.
+A transfer happens in a cycle with valid and ready both high. While the
+link's copy of RF_ON is 0, ready is high (outside reset) and every event is
+taken and dropped, and counted in CNT_ACQ_OFF or CNT_DIG_OFF. While it is 1,
+ready is high when the link's FIFO has room. The FIFO holds 8 events and
+crosses into clk_rf with Gray-coded pointers.
+
+Placement
+---------
+
+The alignment unit takes the event at the head of each FIFO. For an event of
+timestamp t and the current stream start S, with d = (t - S) mod 2^48 read as
+a signed 48-bit number:
+
+* d < 0: the event falls in no frame. It is dropped and counted as missed.
+* The event's frames are the later frame k = d div (N/2) and the earlier frame
+  k - 1 (none when k = 0). Its offset in frame j is t - (S + j N/2).
+* The event waits at the head, holding back its link, until frame k has
+  opened. If t is more than 2^20 samples ahead of the sample counter it is
+  dropped at once and counted as ahead.
+* Once frame k is open it is placed in one step in each of its frames whose
+  event fields are still open. If the earlier frame exists and is closed, the
+  event is placed in the later frame alone, and that frame's late bit for the
+  link is set and the event counted as late. If both are closed it is dropped
+  and counted as missed.
+
+Placing an event in a frame sets the link's valid bit, stores its offset if it
+is the first event placed there, and increments the link's saturating count
+(at most 3).
+
+Frame j's event fields close when frame j + 4 opens (when sample
+S + (j + 4) N/2 is taken), or at once when the channel is switched off. When
+the channel is off, an event at the head of a FIFO that cannot be placed at
+once is dropped and counted as missed.
+
+Both links may place events in one cycle. Each link has its own fields, so the
+order in which two links' events are placed does not change any record.
+
+Records
+=======
+
+A frame's record is assembled when its trace results and its event fields are
+both ready, and crosses to clk_mem as one 256-bit word through a held register
+with request and acknowledge. One record is pending at a time; if the next
+one is ready before the acknowledge, it is dropped and counted in REC_LOST.
+
+Layout
+------
+
+========= ======= ============================================================
+bits      width   field
+========= ======= ============================================================
+47:0      48      timestamp of the frame's first sample
+48        1       analog event valid
+57:49     9       analog offset of the first event placed
+59:58     2       analog event count, saturating at 3
+60        1       digital event valid
+69:61     9       digital offset
+71:70     2       digital event count
+76:72     5       trigger flags, bit 72 the peak, 73 to 76 markers 0 to 3
+77        1       analog late
+78        1       digital late
+79        1       first frame under a newly applied configuration
+80        1       a record was lost since the previous record
+81 + 35i  35      triple of point i (i = 0 to 4): frequency, level, phase
+========= ======= ============================================================
+
+A triple holds the signed frequency in its bits 8:0, the level A in bits 22:9
+and the phase in bits 34:23. For the peak the frequency is the peak's bin; for
+a marker it is the configured frequency.
+
+Ring and stream
+---------------
+
+Record bank b (b = 0 to 3) holds bits 64b + 63 to 64b of every record. The
+ring has 256 slots. A record is written into all four banks at the write
+pointer in one cycle. When the ring holds 256 records, the new record
+replaces the oldest unsent one, which is counted in REC_OVERWRITTEN.
+
+A record is launched by reading all four banks at the read pointer in one
+cycle into a 256-bit output register. The register sends four beats, bank 0
+first, with ``rec_tlast`` on the fourth. ``rec_tdata`` and ``rec_tlast`` do not
+change while ``rec_tvalid`` is high and ``rec_tready`` low. A record in the
+output register no longer occupies the ring.
+
+A ring write and a launch read never share a cycle: when both are due, the
+write goes first and the read follows in the next cycle, so a launch always
+takes the oldest record present after the write.
+
+Registers
+=========
+
+The APB slave has no wait states for registers in pclk. Accesses to clk_rf or
+clk_mem cross the bridge and hold ``apb_pready`` low until the far side
+answers. Writes to read-only registers and accesses to unmapped addresses
+complete with ``apb_pslverr``; their reads return 0.
+
+====== ================== ==== ======= ===========================================
+offset name               bits access  meaning
+====== ================== ==== ======= ===========================================
+0x000  ID                 31:0 RO      0x504E4D4B
+0x004  CTRL               0    RW      RF_ON
+0x008  STATUS             0    RO      a configuration is committed and not yet
+                                       applied in every unit
+0x010  START_TS_LO        31:0 RW      start timestamp, bits 31:0
+0x014  START_TS_HI        15:0 RW      start timestamp, bits 47:32
+0x020  CFG_WINDOW         1:0  RW      window number (staging)
+0x024  CFG_TRIG_EN        4:0  RW      trigger enable of points 0 to 4 (staging)
+0x028  CFG_COMMIT         -    WO      any write commits the staging registers
+0x030  CFG_MARKER0..3     8:0  RW      signed frequency of marker 0 to 3, at
+                                       0x030, 0x034, 0x038, 0x03C (staging)
+0x040  CFG_THRESH0..4     13:0 RW      threshold of point 0 to 4, at 0x040 to
+                                       0x050 (staging)
+0x100  CNT_ACQ_OFF        15:0 RO      analog events dropped while off
+0x104  CNT_DIG_OFF        15:0 RO      digital events dropped while off
+0x110  CNT_ACQ_AHEAD      15:0 RO      clk_rf: analog events dropped as ahead
+0x114  CNT_ACQ_MISSED     15:0 RO      clk_rf: analog events missed
+0x118  CNT_ACQ_LATE       15:0 RO      clk_rf: analog events placed late
+0x120  CNT_DIG_AHEAD      15:0 RO      clk_rf: digital ahead
+0x124  CNT_DIG_MISSED     15:0 RO      clk_rf: digital missed
+0x128  CNT_DIG_LATE       15:0 RO      clk_rf: digital late
+0x130  CNT_REC_LOST       15:0 RO      clk_rf: records lost before the ring
+0x134  CNT_FRAMES         15:0 RO      clk_rf: records requested
+0x140  CNT_REC_OVERWRITE  15:0 RO      clk_mem: records overwritten unsent
+0x144  CNT_REC_WRITTEN    15:0 RO      clk_mem: records written to the ring
+0x400  WINDOW[0..255]     31:0 RW      window table word w at 0x400 + 4w
+0x800  TWIDDLE0[0..N/4-1] 27:0 RW      twiddle table 0 word r at 0x800 + 4r
+0xC00  TWIDDLE1[0..N/4-1] 27:0 RW      twiddle table 1 word e at 0xC00 + 4e
+====== ================== ==== ======= ===========================================
+
+All counters wrap at 2^16 and are cleared only by the reset of their domain.
+CNT_ACQ_OFF and CNT_DIG_OFF count in the link's clock in Gray code and are
+read through two-flop synchronizers in pclk.
+
+Configuration snapshots
+-----------------------
+
+A write to CFG_COMMIT sends CFG_WINDOW, CFG_TRIG_EN, CFG_MARKER0..3 and
+CFG_THRESH0..4 across the bridge as one snapshot. The clk_rf side tags it with
+the frame tag of the next frame that the input unit will open. The window and
+trace units each keep a shadow copy and load the snapshot when the first
+sample (window) or first bin (trace) of a frame whose tag is at or after the
+snapshot's tag reaches them (modulo 2^16). When no frame is in flight in a
+unit, that unit loads the snapshot at once. The commit write completes when
+clk_rf has taken the snapshot; a further commit is held until the previous
+snapshot has been loaded by both units. Record bit 79 is set in the first
+record whose frame used a newly loaded snapshot. The reset configuration is
+window 0, every trigger disabled, markers at frequency 0 and thresholds of 0.
+
+Table access
+------------
+
+============ ========= =========================================================
+table        access    rule
+============ ========= =========================================================
+window       read      any time, in a cycle that the frame read leaves free
+window       write     RF_ON = 1: a write to the window selected by the latest
+                       commit is refused with PSLVERR and not written. A write
+                       to another window waits until no frame in the window
+                       unit uses it and no loaded or pending snapshot selects
+                       it. RF_ON = 0: the write waits until the input and
+                       window units are idle.
+twiddle 0, 1 read/write RF_ON = 1: refused with PSLVERR. RF_ON = 0: the access
+                       waits until no frame is in the FFT, so that a frame
+                       still draining after switch-off uses the old values.
+============ ========= =========================================================
+
+A wait holds ``apb_pready`` low. APB never reaches the record banks.
+
+Crossings
+=========
+
+=============== =============== ================================== ===========================
+from            to              scheme                             content
+=============== =============== ================================== ===========================
+clk_acq,        clk_rf          FIFO of 8, Gray pointers           event timestamps
+clk_dig
+clk_rf          clk_mem         held register, request and         one record a frame
+                                acknowledge
+pclk            clk_rf, clk_mem held request and acknowledge       snapshots, table words,
+                                (bridge)                           counter reads
+clk_rf, clk_mem pclk            held answer of the bridge          read data
+pclk            clk_rf, clk_acq two-flop synchronizer              RF_ON
+                clk_dig
+pclk            clk_rf          static, qualified by RF_ON         START_TS
+clk_acq,        pclk            Gray count, two-flop synchronizers CNT_ACQ_OFF, CNT_DIG_OFF
+clk_dig
+=============== =============== ================================== ===========================
+
+No crossing runs through a scan chain, and no chain ends on a synchronizer's
+first stage.
+
+Memories
+========
+
+============== ================== ======= ======= ===========================================
+role           kit macro          words   bits    addressing rule
+============== ================== ======= ======= ===========================================
+overlap buffer fakeregfile_128x64 128     64      write and read of one word are at least
+                                                  2w + 2 cycles apart (Frames)
+window table   fakeram7_256x32    256     32      single port; frame read every other cycle
+twiddle 0, 1   fakeram7_64x28     64      28      single port; APB only while the FFT is idle
+delay 128      fakeregfile_128x64 128     64      read and write addresses a fixed distance
+delay 64       fakeregfile_64x64  64      64      apart (FFT, Delay lines)
+delay 32       fakeregfile_32x46  32      46
+record bank    fakeram_256x64     256     64      single port; write before read (Records)
+============== ================== ======= ======= ===========================================
+
+Every macro output is registered before any logic. Every macro has a
+typical-only Liberty view, so its arcs are derated in the SDC by the kit's
+ratio for a flip-flop at each corner (1.45 at SS), and figures that rest on
+these views are estimates.
+
+RF trigger latency
+==================
+
+================================================= ======== ========
+step                                              plan     N = 256
+================================================= ======== ========
+port register to window input                     6        6
+window multiply                                   3        3
+FFT, inherent N - 1, butterflies and multipliers  N + 19   275
+power and level                                   8        8
+compare, frame-end decision, output register      3        3
+total                                             N + 39   295
+================================================= ======== ========
+
+The measured value is given by the bench as ``FIGURE trigger_latency_cycles``.
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle sized from 54% starting utilization over the
+synthesized cell area and the 4,234 um2 of macros. Every macro has its signal
+pins on its west edge on M4 and its supplies as horizontal M4 stripes, so
+macros stand in R0, MY, MX or R180, where the M5 straps cross the stripes
+(DR-9), and face their pins toward the logic they serve.
+
+=============== ===============================================================
+place           content
+=============== ===============================================================
+west edge       overlap buffer (north-west) and window table (south-west),
+                pins east; I/Q pins and clk_rf between them; root gate beside
+                the clk_rf pin
+south edge      delay lines 128, 64 and 32 upright in pipeline order, pins
+                toward their butterflies; APB and scan pins east of them
+north edge      twiddle tables unrotated above the first two multipliers;
+                trigger pins north-east of centre over the event FIFOs
+east edge       record banks in a north-east and a south-east pair, one R0
+                and one MY, facing a shared channel of bank logic; stream pins
+                and clk_mem between the pairs
+centre line     clk_rf trunk on M6 and M7 from the root gate to gates A, F
+                and T, each at the west edge of its region
+=============== ===============================================================
+
+The clk_rf insertion delay from the pin is at most 350 ps at every leaf and
+120 ps at every regional gate, and skew is at most 80 ps among all registers
+and macro clock pins of each domain. The power grid has M1 rails, M2
+followpins, M5 and M6 straps and M7 straps that are the block's supply pins.
+Static IR drop is at most 3% per rail at the typical corner with 3 mW per
+macro. SLVT cells are at most 35% of cells.
+
+Gate enable budget
+------------------
+
+An enable register at a leaf of the tree is clocked up to 350 ps after the
+pin, and the gate it drives up to 120 ps after the pin. Its path therefore
+has 941 - 350 + 0 - 28 (uncertainty) - 5% OCV on the launch side, about
+545 ps, for clock-to-output, wire and the gate's setup. Placing the register
+beside its gate leaves about 500 ps of margin at SS.
