@@ -255,13 +255,22 @@ word (j mod N) / 2), with the even sample in bits 31:0 and the odd sample in
 bits 63:32, each as I in 31:16 and Q in 15:0. A word is written once both its
 samples have been taken.
 
-A frame is read once its last sample's word has been written, one word every
-two cycles, so that the window unit receives one sample per cycle in natural
-order. The read of word w of frame k comes at most 2w + 2 cycles after the
-read starts. The write of the word that replaces it (samples of frame k + 2)
-comes at least 4w + 4 cycles after the read starts, because new samples arrive
-at most one every two cycles. A read and a write of one address never fall in
-one cycle.
+A frame is read at one word every two cycles, so that the window unit
+receives one sample per cycle in natural order. Because the stream delivers a
+sample every two cycles, the read catches up with the writes at the end of the
+frame. The read of frame k starts at a fixed cycle relative to its samples,
+chosen so that its last sample reaches the window unit 6 cycles after it is
+taken at the port. Every word is then read after it is written and before
+the samples of frame k + 2 replace it. With a sample exactly every two cycles
+the reads of a frame fall at even cycle offsets from a word's write and the
+writes at odd ones, so a read and a write of one address never fall in one
+cycle.
+
+The stream is gap-free while the channel runs. A sample that comes one cycle
+after the previous one, or a missing sample (``rf_iq_valid`` low two cycles in
+a row), is a stream break. A break stops intake as a switch-off does, sets
+STATUS bit 1 and is counted in CNT_BREAKS. Intake resumes only after RF_ON is
+cleared and set again.
 
 Window
 ------
@@ -568,8 +577,9 @@ offset name               bits access  meaning
 ====== ================== ==== ======= ===========================================
 0x000  ID                 31:0 RO      0x504E4D4B
 0x004  CTRL               0    RW      RF_ON
-0x008  STATUS             0    RO      a configuration is committed and not yet
-                                       applied in every unit
+0x008  STATUS             1:0  RO      bit 0: a configuration is committed and
+                                       not yet applied in every unit; bit 1: the
+                                       stream broke since RF_ON was last set
 0x010  START_TS_LO        31:0 RW      start timestamp, bits 31:0
 0x014  START_TS_HI        15:0 RW      start timestamp, bits 47:32
 0x020  CFG_WINDOW         1:0  RW      window number (staging)
@@ -589,6 +599,7 @@ offset name               bits access  meaning
 0x128  CNT_DIG_LATE       15:0 RO      clk_rf: digital late
 0x130  CNT_REC_LOST       15:0 RO      clk_rf: records lost before the ring
 0x134  CNT_FRAMES         15:0 RO      clk_rf: records requested
+0x138  CNT_BREAKS         15:0 RO      clk_rf: stream breaks
 0x140  CNT_REC_OVERWRITE  15:0 RO      clk_mem: records overwritten unsent
 0x144  CNT_REC_WRITTEN    15:0 RO      clk_mem: records written to the ring
 0x400  WINDOW[0..255]     31:0 RW      window table word w at 0x400 + 4w
@@ -682,12 +693,17 @@ these views are estimates.
 RF trigger latency
 ==================
 
+The latency is counted from the frame's last sample. Its window input comes
+6 cycles after it is taken, and the FFT's last bin N + 19 cycles after its
+last input (N - 1 inherent, eight butterfly registers and three multipliers
+of four cycles).
+
 ================================================= ======== ========
 step                                              plan     N = 256
 ================================================= ======== ========
 port register to window input                     6        6
 window multiply                                   3        3
-FFT, inherent N - 1, butterflies and multipliers  N + 19   275
+FFT, last input to last bin                       N + 19   275
 power and level                                   8        8
 compare, frame-end decision, output register      3        3
 total                                             N + 39   295

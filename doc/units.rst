@@ -92,7 +92,11 @@ frame_done        1      one cycle: a frame is complete (its last sample taken)
 done_tag          16     tag of that frame
 intake_stop       1      one cycle: intake stopped; frames not complete are
                          discarded, complete ones drain
-================= ====== ====================================================
+next_tag          16     tag that the next frame to open will get (to the
+                         registers, for snapshot tags)
+break_flag        1      sticky stream break since RF_ON was last set
+cnt_breaks        16     CNT_BREAKS
+================= ====== ===================================================================== ====== ====================================================
 
 Event fields (alignment to record)
 ==================================
