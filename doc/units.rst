@@ -96,7 +96,7 @@ next_tag          16     tag that the next frame to open will get (to the
                          registers, for snapshot tags)
 break_flag        1      sticky stream break since RF_ON was last set
 cnt_breaks        16     CNT_BREAKS
-================= ====== ===================================================================== ====== ====================================================
+================= ====== ====================================================
 
 Event fields (alignment to record)
 ==================================
