@@ -279,7 +279,9 @@ The window table is a 256 x 32 single-port memory holding 512 / N windows of
 N / 2 words each (two windows at N = 256). Word w of window b, at address
 b N/2 + w, holds the unsigned 16-bit coefficient of sample 2w in bits 15:0 and
 that of sample 2w + 1 in bits 31:16. The active window is chosen by the
-configuration (CFG_WINDOW) and changes only at a frame boundary.
+configuration (CFG_WINDOW) and changes only at a frame boundary. The address
+is taken modulo 256, so a window number of 512 / N or more selects window
+b mod (512 / N).
 
 For sample j of a frame with components x (I or Q, signed 16 bits) and
 coefficient c (unsigned 16 bits), the window output is::
@@ -508,7 +510,9 @@ is the first event placed there, and increments the link's saturating count
 Frame j's event fields close when frame j + 4 opens (when sample
 S + (j + 4) N/2 is taken), or at once when the channel is switched off. When
 the channel is off, an event at the head of a FIFO that cannot be placed at
-once is dropped and counted as missed.
+once is dropped and counted as missed. An event with d < 0 is counted as
+missed even if it also reads as ahead, and an event more than 2^20 samples
+ahead is counted as ahead also while the channel is off.
 
 Both links may place events in one cycle. Each link has its own fields, so the
 order in which two links' events are placed does not change any record.
