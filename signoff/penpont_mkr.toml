@@ -1,0 +1,52 @@
+include = "signoff/penpont_mkr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/penpont_mkr/1_synth.v"
+odb = "build/penpont_mkr/6_final.odb"
+gds = "build/penpont_mkr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/penpont_mkr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/penpont_mkr_shift.sdc"]
+
+# kit macros with the project's own behavioural models, since the shipped
+# register file models have other ports and fakeram7_64x28 ships none
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; test_mode only opens the clock gates for test"
+
+[power]
+mode = "func"
+workload = "test=workload"
