@@ -133,8 +133,9 @@ A     RF channel on, or the input or window unit busy, or a bridge access to
       the window table pending, or the reset hold of clk_rf
 F     the window or FFT unit busy, or a bridge access to a twiddle table
       pending, or the reset hold of clk_rf
-T     RF channel on, or the FFT, trace, alignment or record unit busy, or a
-      bridge access to a clk_rf register pending, or the reset hold of clk_rf
+T     RF channel on, or the FFT, trace, alignment or record unit busy, or any
+      bridge access to clk_rf pending, or the drain timer running, or the
+      reset hold of clk_rf
 mem   a record write or a stream read pending, or a bridge access to clk_mem
       pending, or the reset hold of clk_mem
 all   ``test_mode``
@@ -148,11 +149,17 @@ behind them (DR-1), including the clk_rf side of an event FIFO that a clk_acq
 or clk_dig reset clears while the RF channel is off.
 
 The drain timer is loaded with 64 when the RF channel bit falls in clk_rf and
-counts down to 0. It keeps the root open long enough for the event links to
-see the channel off and for their last writes to reach the FIFO read sides.
+counts down to 0. It keeps the root and gate T open long enough for the event
+links to see the channel off and for their last writes to reach the FIFO read
+sides, which are behind gate T.
 
 A unit is busy while it holds a frame, a sample of a frame, a pending record or
 a pending table access. Each unit's busy flag is a register of its own clock.
+
+Every bridge access into clk_rf opens gate T, where the bridge data registers
+are, and the gate of the table that it reaches. A committed snapshot counts as
+a pending bridge access for gates A and T until both units have loaded it and
+dropped their loaded flags.
 
 The only flip-flops on the ungated clk_rf net are the root enable register,
 the reset synchronizers and reset hold counters, the RF channel synchronizer,
@@ -644,8 +651,9 @@ window       write     RF_ON = 1: a write to the window selected by the latest
                        it. RF_ON = 0: the write waits until the input and
                        window units are idle.
 twiddle 0, 1 read/write RF_ON = 1: refused with PSLVERR. RF_ON = 0: the access
-                       waits until no frame is in the FFT, so that a frame
-                       still draining after switch-off uses the old values.
+                       waits until the input, window and FFT units are idle,
+                       so that a frame still draining after switch-off uses
+                       the old values.
 ============ ========= =========================================================
 
 A wait holds ``apb_pready`` low. APB never reaches the record banks.
@@ -663,6 +671,8 @@ clk_rf          clk_mem         held register, request and         one record a 
 pclk            clk_rf, clk_mem held request and acknowledge       snapshots, table words,
                                 (bridge)                           counter reads
 clk_rf, clk_mem pclk            held answer of the bridge          read data
+clk_rf          pclk            two-flop synchronizers             STATUS, window of the
+                                                                   latest commit
 pclk            clk_rf, clk_acq two-flop synchronizer              RF_ON
                 clk_dig
 pclk            clk_rf          static, qualified by RF_ON         START_TS
