@@ -136,8 +136,7 @@ F     the window or FFT unit busy, or a bridge access to a twiddle table
 T     RF channel on, or the FFT, trace, alignment or record unit busy, or any
       bridge access to clk_rf pending, or the drain timer running, or the
       reset hold of clk_rf
-mem   a record write or a stream read pending, or a bridge access to clk_mem
-      pending, or the reset hold of clk_mem
+mem   a record write or a stream read pending, or the reset hold of clk_mem
 all   ``test_mode``
 ===== =========================================================================
 
@@ -157,7 +156,9 @@ A unit is busy while it holds a frame, a sample of a frame, a pending record or
 a pending table access. Each unit's busy flag is a register of its own clock.
 
 Every bridge access into clk_rf opens gate T, where the bridge data registers
-are, and the gate of the table that it reaches. A committed snapshot counts as
+are, and the gate of the table that it reaches. The clk_mem side of the bridge
+runs on the ungated clk_mem and reads the record counters without opening the
+mem gate, which freezes them while it is closed. A committed snapshot counts as
 a pending bridge access for gates A and T until both units have loaded it and
 dropped their loaded flags.
 

@@ -86,7 +86,7 @@ module mkr_regs #(
   } apb_state_t;
 
   function automatic logic [1:0] window_of(input logic [7:0] word_addr);
-    return 2'(word_addr >> (LN - 1)) & WINDOW_MASK;
+    return 2'({1'b0, word_addr} >> (LN - 1)) & WINDOW_MASK;
   endfunction
 
   function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
@@ -531,9 +531,9 @@ module mkr_regs #(
     end
   end
 
-  // clk_mem side, on the ungated clock
-  // the record counters sit behind the mem gate but are frozen while it is closed,
-  // so they are read here without waking it
+  // clk_mem side
+  // runs on the ungated clk_mem and reads the record counters while the mem gate may be
+  // closed, which is safe because a closed gate freezes them
   mkr_sync u_mem_request_sync (
     .clk      (clk_mem),
     .async_in (mem_request),

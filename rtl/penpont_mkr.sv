@@ -79,6 +79,8 @@ module penpont_mkr #(
   logic bridge_a;
   logic bridge_f;
   logic bridge_t;
+  logic [4:0] mem_hold_count;
+  logic mem_reset_hold;
 
   // sample stream
   logic        smp_valid;
@@ -273,6 +275,17 @@ module penpont_mkr #(
     .rst         (rst_apb_mem)
   );
 
+  // clk_mem reset hold
+  always_ff @(posedge clk_mem) begin
+    if (rst_mem || rst_mem_rf || rst_mem_apb) begin
+      mem_hold_count <= 5'd16;
+    end else if (mem_hold_count != 5'd0) begin
+      mem_hold_count <= mem_hold_count - 5'd1;
+    end
+  end
+
+  assign mem_reset_hold = rst_mem || rst_mem_rf || rst_mem_apb || mem_hold_count != 5'd0;
+
   // clk_rf clocking
   mkr_rf_clocking u_clocking (
     .clk_rf      (clk_rf),
@@ -421,11 +434,11 @@ module penpont_mkr #(
   ) u_align (
     .clk                (clk_rf_t),
     .rst                (rst_rf),
-    .rst_acq            (rst_rf_acq),
-    .rst_dig            (rst_rf_dig),
+    .rst_acq_cross      (rst_rf_acq),
+    .rst_dig_cross      (rst_rf_dig),
+    .chan_on            (chan_on),
     .sample_count       (sample_count),
     .stream_start       (stream_start),
-    .intake_on          (intake_on),
     .frame_open         (frame_open),
     .open_tag           (open_tag),
     .frame_done         (frame_done),
@@ -456,14 +469,13 @@ module penpont_mkr #(
   );
 
   mkr_record u_record (
-    .clk_rf            (clk_rf_t),
+    .clk_rf_t          (clk_rf_t),
     .clk_mem           (clk_mem),
-    .test_mode         (test_mode),
     .rst_rf            (rst_rf),
-    .rst_rf_mem        (rst_rf_mem),
     .rst_mem           (rst_mem),
-    .rst_mem_rf        (rst_mem_rf),
-    .rst_mem_apb       (rst_mem_apb),
+    .rst_cross_rf      (rst_rf_mem),
+    .rst_cross_mem     (rst_mem_rf),
+    .test_mode         (test_mode),
     .res_valid         (res_valid),
     .res_tag           (res_tag),
     .res_flags         (res_flags),
@@ -474,6 +486,9 @@ module penpont_mkr #(
     .ev_start          (ev_start),
     .ev_fields         (ev_fields),
     .ev_late           (ev_late),
+    // the clk_mem side of the bridge runs on the ungated clock
+    .bridge_mem        (1'b0),
+    .mem_reset_hold    (mem_reset_hold),
     .rec_tvalid        (rec_tvalid),
     .rec_tready        (rec_tready),
     .rec_tdata         (rec_tdata),
@@ -489,7 +504,7 @@ module penpont_mkr #(
   mkr_event_link u_link_acq (
     .clk            (clk_acq),
     .rst            (rst_acq),
-    .rst_fifo       (rst_acq_rf),
+    .rst_cross      (rst_acq_rf),
     .rf_on          (rf_on),
     .evt_valid      (acq_evt_valid),
     .evt_ready      (acq_evt_ready),
@@ -503,7 +518,7 @@ module penpont_mkr #(
   mkr_event_link u_link_dig (
     .clk            (clk_dig),
     .rst            (rst_dig),
-    .rst_fifo       (rst_dig_rf),
+    .rst_cross      (rst_dig_rf),
     .rf_on          (rf_on),
     .evt_valid      (dig_evt_valid),
     .evt_ready      (dig_evt_ready),
