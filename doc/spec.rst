@@ -35,53 +35,7 @@ two-port memory and the twiddle tables change size.
 Ports
 =====
 
-Every input is sampled and every output is driven by a register of its own
-clock, except the clocks, the resets, ``scan_en`` and ``test_mode``.
-
-=================== ===== ====== ======== =====================================
-port                dir   width  clock    function
-=================== ===== ====== ======== =====================================
-clk_rf              in    1             RF clock, 1.0625 GHz
-rst_rf_n            in    1      async    clk_rf domain reset, active low
-rf_iq_valid         in    1      clk_rf   sample valid, at most every other cycle
-rf_iq_data          in    32     clk_rf   I in 31:16, Q in 15:0, two's complement
-rf_trig             out   1      clk_rf   one-cycle RF trigger pulse
-rf_trig_marker      out   5      clk_rf   points that crossed, valid with rf_trig
-clk_acq             in    1             analog trigger clock, 625 MHz
-rst_acq_n           in    1      async    clk_acq domain reset
-acq_evt_valid       in    1      clk_acq  analog event valid
-acq_evt_ready       out   1      clk_acq  analog event ready
-acq_evt_time        in    48     clk_acq  event timestamp in samples
-clk_dig             in    1             digital trigger clock, 500 MHz
-rst_dig_n           in    1      async    clk_dig domain reset
-dig_evt_valid       in    1      clk_dig  digital event valid
-dig_evt_ready       out   1      clk_dig  digital event ready
-dig_evt_time        in    48     clk_dig  event timestamp in samples
-clk_mem             in    1             record clock, 800 MHz
-rst_mem_n           in    1      async    clk_mem domain reset
-rec_tvalid          out   1      clk_mem  AXI4-Stream valid
-rec_tready          in    1      clk_mem  AXI4-Stream ready
-rec_tdata           out   64     clk_mem  record beat
-rec_tlast           out   1      clk_mem  last beat of a record
-pclk                in    1             APB clock, 100 MHz
-rst_apb_n           in    1      async    pclk domain reset
-apb_psel            in    1      pclk     APB select
-apb_penable         in    1      pclk     APB enable
-apb_pwrite          in    1      pclk     APB write
-apb_paddr           in    12     pclk     byte address, bits 1:0 ignored
-apb_pwdata          in    32     pclk     write data
-apb_prdata          out   32     pclk     read data
-apb_pready          out   1      pclk     transfer done
-apb_pslverr         out   1      pclk     transfer refused
-scan_en             in    1      static   scan shift enable
-test_mode           in    1      static   test mode, opens every clock gate
-scan_in             in    8      per chain scan chain inputs
-scan_out            out   8      per chain scan chain outputs
-=================== ===== ====== ======== =====================================
-
-Scan chains 0 to 3 are clocked by clk_rf, 4 by clk_mem, 5 by clk_acq, 6 by
-clk_dig and 7 by pclk. In the RTL ``scan_out`` is driven low; the chains are
-stitched after placement.
+The ports are given in the Penpont-MKR interface manual, section Ports.
 
 Clocks and modes
 ================
@@ -176,50 +130,9 @@ assertion and the release of every reset happen on a clock edge. All other
 flip-flops use synchronous reset.
 
 Each crossing is reset as one unit. Its two sides take the AND of both
-domains' reset ports, synchronized into each clock. The port of a crossing
-answers no transfer while either side is in reset: ``acq_evt_ready``,
-``dig_evt_ready``, ``apb_pready`` and ``rec_tvalid`` stay low.
-
-=========== ====================================== ==============================
-reset       clears                                 minimum length
-=========== ====================================== ==============================
-rst_rf_n    every clk_rf register, both event      8 pclk cycles (80 ns); in the
-            FIFOs, the record crossing, the        shift mode 8 cycles of 10 ns
-            clk_rf bridge
-rst_acq_n   the analog link and its FIFO           8 clk_acq cycles (12.8 ns)
-rst_dig_n   the digital link and its FIFO          8 clk_dig cycles (16 ns)
-rst_mem_n   ring, stream, record crossing,         8 pclk cycles (80 ns)
-            clk_mem bridge
-rst_apb_n   registers, configuration staging,      8 pclk cycles (80 ns)
-            both bridges
-=========== ====================================== ==============================
-
-A reset is held for at least its minimum length, counted in cycles of the
-slowest clock on either side of every crossing that it clears, so that the
-AND of two resets is seen by both synchronizers.
-
-The outcome of a reset of one domain alone:
-
-* rst_rf_n: every frame in flight, every queued event and any record not yet
-  acknowledged by clk_mem are lost. The register copy of the RF channel bit
-  (pclk) is kept, so with the channel on the input unit waits for a new
-  stream start and loads the sample counter with the start timestamp again.
-  The records already in the ring are kept and streamed.
-* rst_acq_n or rst_dig_n: that link's queued events are lost and its counters
-  cleared. The other link and the RF path run on.
-* rst_mem_n: the ring and its history are emptied and a record in transit on
-  the stream is abandoned. A record that clk_rf has requested and clk_mem has
-  not acknowledged is ended on the clk_rf side and counted in REC_LOST, so the
-  frame in flight ends and the root gate can close. Records of later frames
-  are written as usual.
-* rst_apb_n: the configuration staging registers, CTRL and the start
-  timestamp return to their reset values. The RF channel bit returns to 0, so
-  the channel is switched off as if software had cleared it. An APB transfer in
-  progress is abandoned; a bridge access in flight completes on the far side
-  and its answer is dropped.
-
-Transfers accepted before a reset reaches the logic behind a port may be lost.
-In the first cycle after a reset's release the port accepts transfers as usual.
+domains' reset ports, synchronized into each clock. The minimum length of each
+reset and its outcome at the ports are given in the Penpont-MKR interface
+manual, section Resets.
 
 RF channel
 ==========
@@ -228,12 +141,8 @@ CTRL.RF_ON is set and cleared over APB and synchronized into clk_rf, clk_acq
 and clk_dig. The clk_rf copy runs on the ungated clock.
 
 Switching on. The input unit empties the overlap buffer, loads the sample
-counter with START_TS and waits for a stream start. A stream start is a cycle
-with ``rf_iq_valid`` high after at least two consecutive cycles with
-``rf_iq_valid`` low. That sample is the channel's first sample and has the
-timestamp START_TS. The down-converter must begin its stream at the sample
-whose time it has written to START_TS. The same wait for a stream start
-follows the release of rst_rf_n while the channel is on.
+counter with START_TS and waits for a stream start (Penpont-MKR interface
+manual, section RF input stream).
 
 Running. Every sample with ``rf_iq_valid`` high is taken and increments the
 48-bit sample counter, which is the timestamp of the next sample. Comparisons
@@ -274,11 +183,8 @@ the reads of a frame fall at even cycle offsets from a word's write and the
 writes at odd ones, so a read and a write of one address never fall in one
 cycle.
 
-The stream is gap-free while the channel runs. A sample that comes one cycle
-after the previous one, or a missing sample (``rf_iq_valid`` low two cycles in
-a row), is a stream break. A break stops intake as a switch-off does, sets
-STATUS bit 1 and is counted in CNT_BREAKS. Intake resumes only after RF_ON is
-cleared and set again.
+The stream is gap-free while the channel runs, and a stream break is handled
+as the Penpont-MKR interface manual, section RF input stream, gives.
 
 Window
 ------
@@ -444,20 +350,12 @@ The five points of a frame are the peak (point 0) and markers 0 to 3
 otherwise. A marker is configured by its signed frequency f (-N/2 to N/2 - 1)
 and captures bin f mod N.
 
-The peak is the bin with the greatest level. It starts as the first bin in
-output order (bin 0) and is replaced only by a strictly greater level, so of
-equal levels the one that comes first in output order wins. Output order is
-bit-reversed bin order.
+The peak is the bin with the greatest level, with equal levels resolved as the
+Penpont-MKR interface manual, section Contention and ordering, gives.
 
 Flag i of a frame is set when trigger enable i is set and the level of point
-i is at least threshold i. When any flag of a frame is set, ``rf_trig`` is
-high for exactly one cycle and ``rf_trig_marker`` carries the five flags
-(bit 0 is the peak) in that cycle; both are 0 otherwise. The pulse comes
-exactly L_trig cycles after the frame's last sample is taken, where the last
-sample is taken at the clk_rf edge that registers it at the port and the
-pulse is counted at the edge that registers it in the output flip-flop.
-L_trig is the same for every frame and at most N + 44 cycles (300 at
-N = 256).
+i is at least threshold i. The flags leave as the RF trigger given in the
+Penpont-MKR interface manual, section RF trigger.
 
 Phase
 -----
@@ -485,12 +383,9 @@ Events
 Links
 -----
 
-Each link (analog on clk_acq, digital on clk_dig) is a valid/ready input.
-A transfer happens in a cycle with valid and ready both high. While the
-link's copy of RF_ON is 0, ready is high (outside reset) and every event is
-taken and dropped, and counted in CNT_ACQ_OFF or CNT_DIG_OFF. While it is 1,
-ready is high when the link's FIFO has room. The FIFO holds 8 events and
-crosses into clk_rf with Gray-coded pointers.
+Each link (analog on clk_acq, digital on clk_dig) writes the events that it
+takes into a FIFO, which crosses into clk_rf with Gray-coded pointers. Its
+handshake is given in the Penpont-MKR interface manual, section Event links.
 
 Placement
 ---------
@@ -522,8 +417,8 @@ once is dropped and counted as missed. An event with d < 0 is counted as
 missed even if it also reads as ahead, and an event more than 2^20 samples
 ahead is counted as ahead also while the channel is off.
 
-Both links may place events in one cycle. Each link has its own fields, so the
-order in which two links' events are placed does not change any record.
+Events of the two links meet as the Penpont-MKR interface manual, section
+Contention and ordering, gives.
 
 Records
 =======
@@ -536,128 +431,36 @@ one is ready before the acknowledge, it is dropped and counted in REC_LOST.
 Layout
 ------
 
-========= ======= ============================================================
-bits      width   field
-========= ======= ============================================================
-47:0      48      timestamp of the frame's first sample
-48        1       analog event valid
-57:49     9       analog offset of the first event placed
-59:58     2       analog event count, saturating at 3
-60        1       digital event valid
-69:61     9       digital offset
-71:70     2       digital event count
-76:72     5       trigger flags, bit 72 the peak, 73 to 76 markers 0 to 3
-77        1       analog late
-78        1       digital late
-79        1       first frame under a newly applied configuration
-80        1       a record was lost since the previous record
-81 + 35i  35      triple of point i (i = 0 to 4): frequency, level, phase
-========= ======= ============================================================
-
-A triple holds the signed frequency in its bits 8:0, the level A in bits 22:9
-and the phase in bits 34:23. For the peak the frequency is the peak's bin; for
-a marker it is the configured frequency.
+The record layout is given in the Penpont-MKR interface manual, section Record
+layout.
 
 Ring and stream
 ---------------
 
-Record bank b (b = 0 to 3) holds bits 64b + 63 to 64b of every record. The
-ring has 256 slots. A record is written into all four banks at the write
-pointer in one cycle. When the ring holds 256 records, the new record
-replaces the oldest unsent one, which is counted in REC_OVERWRITTEN.
-
-A record is launched by reading all four banks at the read pointer in one
-cycle into a 256-bit output register. The register sends four beats, bank 0
-first, with ``rec_tlast`` on the fourth. ``rec_tdata`` and ``rec_tlast`` do not
-change while ``rec_tvalid`` is high and ``rec_tready`` low. A record in the
-output register no longer occupies the ring.
-
-A ring write and a launch read never share a cycle: when both are due, the
-write goes first and the read follows in the next cycle, so a launch always
-takes the oldest record present after the write.
+Record bank b (b = 0 to 3) holds bits 64b + 63 to 64b of every record, and
+one word of each bank makes a ring slot. A record is written into all four
+banks at the write pointer in one cycle, and launched by reading all four
+banks at the read pointer in one cycle into a 256-bit output register. The
+ring's capacity, the beats at the pins and the order of writes and launches
+are given in the Penpont-MKR interface manual, section Record stream.
 
 Registers
 =========
 
-The APB slave has no wait states for registers in pclk. Accesses to clk_rf or
-clk_mem cross the bridge and hold ``apb_pready`` low until the far side
-answers. Writes to read-only registers and accesses to unmapped addresses
-complete with ``apb_pslverr``; their reads return 0.
-
-====== ================== ==== ======= ===========================================
-offset name               bits access  meaning
-====== ================== ==== ======= ===========================================
-0x000  ID                 31:0 RO      0x504E4D4B
-0x004  CTRL               0    RW      RF_ON
-0x008  STATUS             1:0  RO      bit 0: a configuration is committed and
-                                       not yet applied in every unit; bit 1: the
-                                       stream broke since RF_ON was last set
-0x010  START_TS_LO        31:0 RW      start timestamp, bits 31:0
-0x014  START_TS_HI        15:0 RW      start timestamp, bits 47:32
-0x020  CFG_WINDOW         1:0  RW      window number (staging)
-0x024  CFG_TRIG_EN        4:0  RW      trigger enable of points 0 to 4 (staging)
-0x028  CFG_COMMIT         -    WO      any write commits the staging registers
-0x030  CFG_MARKER0..3     8:0  RW      signed frequency of marker 0 to 3, at
-                                       0x030, 0x034, 0x038, 0x03C (staging)
-0x040  CFG_THRESH0..4     13:0 RW      threshold of point 0 to 4, at 0x040 to
-                                       0x050 (staging)
-0x100  CNT_ACQ_OFF        15:0 RO      analog events dropped while off
-0x104  CNT_DIG_OFF        15:0 RO      digital events dropped while off
-0x110  CNT_ACQ_AHEAD      15:0 RO      clk_rf: analog events dropped as ahead
-0x114  CNT_ACQ_MISSED     15:0 RO      clk_rf: analog events missed
-0x118  CNT_ACQ_LATE       15:0 RO      clk_rf: analog events placed late
-0x120  CNT_DIG_AHEAD      15:0 RO      clk_rf: digital ahead
-0x124  CNT_DIG_MISSED     15:0 RO      clk_rf: digital missed
-0x128  CNT_DIG_LATE       15:0 RO      clk_rf: digital late
-0x130  CNT_REC_LOST       15:0 RO      clk_rf: records lost before the ring
-0x134  CNT_FRAMES         15:0 RO      clk_rf: records requested
-0x138  CNT_BREAKS         15:0 RO      clk_rf: stream breaks
-0x140  CNT_REC_OVERWRITE  15:0 RO      clk_mem: records overwritten unsent
-0x144  CNT_REC_WRITTEN    15:0 RO      clk_mem: records written to the ring
-0x400  WINDOW[0..255]     31:0 RW      window table word w at 0x400 + 4w
-0x800  TWIDDLE0[0..N/4-1] 27:0 RW      twiddle table 0 word r at 0x800 + 4r
-0xC00  TWIDDLE1[0..N/4-1] 27:0 RW      twiddle table 1 word e at 0xC00 + 4e
-====== ================== ==== ======= ===========================================
-
-All counters wrap at 2^16 and are cleared only by the reset of their domain.
-CNT_ACQ_OFF and CNT_DIG_OFF count in the link's clock in Gray code and are
-read through two-flop synchronizers in pclk.
+The register map is given in the Penpont-MKR interface manual, section
+Registers.
 
 Configuration snapshots
 -----------------------
 
-A write to CFG_COMMIT sends CFG_WINDOW, CFG_TRIG_EN, CFG_MARKER0..3 and
-CFG_THRESH0..4 across the bridge as one snapshot. The clk_rf side tags it with
-the frame tag of the next frame that the input unit will open. The window and
-trace units each keep a shadow copy and load the snapshot when the first
-sample (window) or first bin (trace) of a frame whose tag is at or after the
-snapshot's tag reaches them (modulo 2^16). When no frame is in flight in a
-unit, that unit loads the snapshot at once. The commit write completes when
-clk_rf has taken the snapshot; a further commit is held until the previous
-snapshot has been loaded by both units. Record bit 79 is set in the first
-record whose frame used a newly loaded snapshot. The reset configuration is
-window 0, every trigger disabled, markers at frequency 0 and thresholds of 0.
+Configuration snapshots are given in the Penpont-MKR interface manual, section
+Configuration snapshots.
 
 Table access
 ------------
 
-============ ========= =========================================================
-table        access    rule
-============ ========= =========================================================
-window       read      any time, in a cycle that the frame read leaves free
-window       write     RF_ON = 1: a write to the window selected by the latest
-                       commit is refused with PSLVERR and not written. A write
-                       to another window waits until no frame in the window
-                       unit uses it and no loaded or pending snapshot selects
-                       it. RF_ON = 0: the write waits until the input and
-                       window units are idle.
-twiddle 0, 1 read/write RF_ON = 1: refused with PSLVERR. RF_ON = 0: the access
-                       waits until the input, window and FFT units are idle,
-                       so that a frame still draining after switch-off uses
-                       the old values.
-============ ========= =========================================================
-
-A wait holds ``apb_pready`` low. APB never reaches the record banks.
+The table access rules are given in the Penpont-MKR interface manual, section
+Table access.
 
 Crossings
 =========
@@ -665,7 +468,7 @@ Crossings
 =============== =============== ================================== ===========================
 from            to              scheme                             content
 =============== =============== ================================== ===========================
-clk_acq,        clk_rf          FIFO of 8, Gray pointers           event timestamps
+clk_acq,        clk_rf          FIFO, Gray pointers                event timestamps
 clk_dig
 clk_rf          clk_mem         held register, request and         one record a frame
                                 acknowledge
