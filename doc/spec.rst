@@ -255,7 +255,7 @@ step                            operation                                width
 window output                   see Window                               31
 stage 1 (BF2I)                  a + b, a - b                             32
 stage 2 (BF2II)                 (a + b + 1) >>> 1, (a - b + 1) >>> 1     32
-multiplier input                (v + 2^(s-1)) >>> s, s = width - 18     18
+multiplier input                (v + 2^(s-1)) >>> s, s = width - 18      18
 multiplier output               see below                                22
 each later stage                a + b, a - b                             +1 bit
 FFT output                      sign-extended                            24
@@ -426,7 +426,7 @@ Records
 A frame's record is assembled when its trace results and its event fields are
 both ready, and crosses to clk_mem as one 256-bit word through a held register
 with request and acknowledge. One record is pending at a time; if the next
-one is ready before the acknowledge, it is dropped and counted in REC_LOST.
+one is ready before the acknowledge, it is dropped and counted in CNT_REC_LOST.
 
 Layout
 ------
@@ -496,7 +496,8 @@ role           kit macro          words   bits    addressing rule
 overlap buffer fakeregfile_128x64 128     64      write and read of one word are at least
                                                   2w + 2 cycles apart (Frames)
 window table   fakeram7_256x32    256     32      single port; frame read every other cycle
-twiddle 0, 1   fakeram7_64x28     64      28      single port; APB only while the FFT is idle
+twiddle 0, 1   fakeram7_64x28     64      28      single port; APB only while the input,
+                                                  window and FFT units are idle
 delay 128      fakeregfile_128x64 128     64      read and write addresses a fixed distance
 delay 64       fakeregfile_64x64  64      64      apart (FFT, Delay lines)
 delay 32       fakeregfile_32x46  32      46

@@ -154,8 +154,8 @@ tbl_ack           1      one cycle: access done
 tbl_rdata         32     read data, valid with tbl_ack
 ================= ====== ====================================================
 
-``mkr_regs`` applies the hold rules of the specification's table access
-section before it raises ``tbl_req``, from ``win_active``, ``win_in_use``,
+``mkr_regs`` applies the hold rules of the Penpont-MKR interface manual,
+section Table access, before it raises ``tbl_req``, from ``win_active``, ``win_in_use``,
 the pending snapshot and the busy flags. Refusals with PSLVERR are decided in
 pclk, where RF_ON and the latest committed window are known. The window unit
 performs an access in the next cycle that its frame read leaves free, and
