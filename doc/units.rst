@@ -1,6 +1,6 @@
-==========================
+===========================
 Penpont-MKR unit interfaces
-==========================
+===========================
 
 The block is built from the units below, each in its own file under rtl/.
 Signals between units are registered at the sender unless the table says
