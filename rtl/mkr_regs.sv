@@ -100,7 +100,6 @@ module mkr_regs #(
 
   apb_state_t  apb_state;
   logic [9:0]  word;
-  logic        blocked;
   logic        window_access;
   logic        twiddle_access;
   logic        register_mapped;
@@ -227,7 +226,9 @@ module mkr_regs #(
     if (window_access || twiddle_access) begin
       refused = rf_on && (twiddle_access || (apb_pwrite && window_of(apb_paddr[9:2]) == (committed_window & WINDOW_MASK)));
     end else begin
-      refused = !register_mapped || (apb_pwrite && !register_writable);
+      refused = !register_mapped
+             || (apb_pwrite && !register_writable)
+             || (apb_pwrite && rf_on && (word == 10'd4 || word == 10'd5));
     end
   end
 
@@ -260,12 +261,11 @@ module mkr_regs #(
   end
 
   // apb transfer
-  // a crossing reset abandons only a transfer waiting on that crossing; the master still
-  // holds its access phase, so the transfer is decoded again after the release
-  assign blocked     = rst_apb_rf || rst_apb_mem;
-  assign launch_rf   = apb_state == APB_IDLE && apb_psel && !blocked && access_rf;
-  assign launch_mem  = apb_state == APB_IDLE && apb_psel && !blocked && access_mem;
-  assign write_local = apb_state == APB_DONE && apb_psel && apb_penable && apb_pwrite && !apb_pslverr && !blocked;
+  // a crossing reset sends a transfer waiting on it back to idle; the master still holds
+  // its access phase, so the transfer is issued again once the crossing is released
+  assign launch_rf   = apb_state == APB_IDLE && apb_psel && access_rf && !rst_apb_rf;
+  assign launch_mem  = apb_state == APB_IDLE && apb_psel && access_mem && !rst_apb_mem;
+  assign write_local = apb_state == APB_DONE && apb_psel && apb_penable && apb_pwrite && !apb_pslverr;
 
   always_ff @(posedge pclk) begin
     if (rst_apb) begin
@@ -273,14 +273,6 @@ module mkr_regs #(
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= 32'd0;
-    end else if (blocked) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      if (apb_state == APB_DONE
-          || (apb_state == APB_WAIT_RF && rst_apb_rf)
-          || (apb_state == APB_WAIT_MEM && rst_apb_mem)) begin
-        apb_state <= APB_IDLE;
-      end
     end else begin
       case (apb_state)
         APB_IDLE: begin
@@ -288,7 +280,7 @@ module mkr_regs #(
             apb_state <= APB_WAIT_RF;
           end else if (launch_mem) begin
             apb_state <= APB_WAIT_MEM;
-          end else if (apb_psel) begin
+          end else if (apb_psel && !access_rf && !access_mem) begin
             apb_state   <= APB_DONE;
             apb_pready  <= 1'b1;
             apb_pslverr <= refused;
@@ -296,14 +288,18 @@ module mkr_regs #(
           end
         end
         APB_WAIT_RF: begin
-          if (rf_ack_seen == rf_request) begin
+          if (rst_apb_rf) begin
+            apb_state <= APB_IDLE;
+          end else if (rf_ack_seen == rf_request) begin
             apb_state  <= APB_DONE;
             apb_pready <= 1'b1;
             apb_prdata <= rf_answer;
           end
         end
         APB_WAIT_MEM: begin
-          if (mem_ack_seen == mem_request) begin
+          if (rst_apb_mem) begin
+            apb_state <= APB_IDLE;
+          end else if (mem_ack_seen == mem_request) begin
             apb_state  <= APB_DONE;
             apb_pready <= 1'b1;
             apb_prdata <= {16'd0, mem_answer};
