@@ -322,16 +322,18 @@ Power and level
 
 For FFT output components I and Q (24 bits each)::
 
-  P = I*I + Q*Q                                 (47 bits, unsigned)
+  P = I*I + Q*Q                                 (48 bits, unsigned)
 
 The level A is a 14-bit unsigned value in units of 1/64 dB relative to a
 power of 1::
 
   if P = 0:  A = 0
-  e = position of the leading one of P          (0 to 46)
+  e = position of the leading one of P          (0 to 47)
   m = the 6 bits below the leading one          (zeros shifted in when e < 6)
   L = 256 e + T[m]
   A = (L * 3083 + 2048) >> 12
+
+P needs its 48th bit, and e reaches 47, only when I and Q are both -2^23.
 
 T[m] = round(256 log2(1 + m/64)) for m = 0 to 63:
 
