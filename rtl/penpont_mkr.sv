@@ -117,7 +117,6 @@ module penpont_mkr #(
   // frame events
   logic [47:0] sample_count;
   logic [47:0] stream_start;
-  logic        intake_on;
   logic        frame_open;
   logic [15:0] open_tag;
   logic        frame_done;
@@ -328,7 +327,7 @@ module penpont_mkr #(
     .smp_tag      (smp_tag),
     .sample_count (sample_count),
     .stream_start (stream_start),
-    .intake_on    (intake_on),
+    .intake_on    (),
     .frame_open   (frame_open),
     .open_tag     (open_tag),
     .frame_done   (frame_done),
