@@ -1,0 +1,88 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN ?= penpont_mkr
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+export DESIGN BUILD THREADS
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*.sv)
+endif
+export RTL_FILES
+
+BLOCK := flow/$(DESIGN)
+SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+LOAD := flow/lib/load.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
+
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard models/macros/*.sv) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LOAD) $(SDC) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
+  $(BLOCK)/floorplan.tcl $(BLOCK)/clock.tcl
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(LOAD) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
+CTS_INPUTS := $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/lib/cts.tcl $(BLOCK)/clock.tcl
+ROUTE_INPUTS := $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/lib/route.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/final.tcl
+VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
+
+OPENROAD := openroad -no_init -exit
+timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(BUILD)/stage_times.txt
+
+# a stage reruns when the hash of its inputs changes
+stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: all synth floorplan place cts route final views check-floorplan reports FORCE
+all: views
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.func.rpt $(BUILD)/3_place.shift.rpt check-floorplan
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
+
+HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 6_final.hash 6_views.hash)
+$(HASHES): $(BUILD)/%.hash: FORCE
+	@$(call stamp,$@,$($(shell echo $* | sed 's/^[0-9]_//' | tr a-z A-Z)_INPUTS))
+
+$(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v
+$(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb
+$(BUILD)/4_cts.hash: $(BUILD)/3_place.odb
+$(BUILD)/5_route.hash: $(BUILD)/4_cts.odb
+$(BUILD)/6_final.hash: $(BUILD)/5_route.odb
+$(BUILD)/6_views.hash: $(BUILD)/6_final.odb
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	$(call timed,synth,yosys -q -l $(BUILD)/1_synth.log -c flow/lib/synth.tcl > /dev/null)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
+	$(call timed,floorplan,$(OPENROAD) flow/lib/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.hash
+	$(call timed,place,$(OPENROAD) flow/lib/place.tcl > $(BUILD)/3_place.log 2>&1)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
+	$(call timed,cts,$(OPENROAD) flow/lib/cts.tcl > $(BUILD)/4_cts.log 2>&1)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	$(call timed,route,$(OPENROAD) flow/lib/route.tcl > $(BUILD)/5_route.log 2>&1)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.hash
+	$(call timed,final,$(OPENROAD) flow/lib/final.tcl > $(BUILD)/6_final.log 2>&1)
+
+$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib &: $(BUILD)/6_views.hash
+	$(call timed,views,$(OPENROAD) flow/lib/views.tcl > $(BUILD)/6_views.log 2>&1)
+
+# timing of a stored stage in one mode; an SDC name that matches nothing fails it
+$(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(LOAD) $(SDC) flow/lib/report.tcl
+	for mode in func shift; do \
+	  STAGE=$* MODE=$$mode $(OPENROAD) flow/lib/report.tcl > $(BUILD)/$*.$$mode.log 2>&1; \
+	  ! grep -E "STA-(0366|0367|0368|0369|0370|0371|0456)|not found" $(BUILD)/$*.$$mode.log; \
+	done
+
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+FORCE:

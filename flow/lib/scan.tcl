@@ -1,0 +1,171 @@
+proc scan_excluded {} {
+  global out
+  set names {}
+  set handle [open $out/scan_exclude.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+      dict set names [string range [string trim $line] [expr {[string first / $line] + 1}] end] 1
+    }
+  }
+  close $handle
+  return $names
+}
+
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set excluded [scan_excluded]
+  set scan_enable [$block findNet scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> drive flavour] || [dict exists $excluded [$inst getName]]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    # swapMaster refuses a master with more pins, so the flop is rebuilt under its own name
+    set name [$inst getName]
+    set scan_inst [odb::dbInst_create $block $scan_master "$name.scan"]
+    foreach pin {D CLK QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    $scan_inst rename $name
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to SDFH, [dict size $excluded] synchronizer flops left out"
+}
+
+# drivers of the constant that the RTL gave the scan outputs
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
+# the clock port that reaches a clock pin through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc scan_order {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band [expr {10 * $dbu}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# stitch after global placement: chains per clock, clk_rf split by x into equal parts
+proc stitch_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set by_clock {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      error "scan flop [$inst getName] has no clock port"
+    }
+    dict lappend by_clock $clock $inst
+  }
+  set counts {}
+  dict for {chain clock} $chains {
+    dict incr counts $clock
+  }
+  set members {}
+  dict for {clock count} $counts {
+    if {![dict exists $by_clock $clock]} {
+      error "no scan flop on $clock"
+    }
+    set keyed [lmap inst [dict get $by_clock $clock] {list [lindex [$inst getLocation] 0] $inst}]
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set size [expr {([llength $sorted] + $count - 1) / $count}]
+    for {set part 0} {$part < $count} {incr part} {
+      dict lappend members $clock [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  }
+  foreach clock [dict keys $by_clock] {
+    if {![dict exists $counts $clock]} {
+      error "scan flops on $clock belong to no chain"
+    }
+  }
+
+  dict for {chain clock} $chains {
+    set part [lindex [dict get $members $clock] 0]
+    dict set members $clock [lrange [dict get $members $clock] 1 end]
+    set order [scan_order $part]
+    # odb keeps bus bits with escaped brackets
+    set input [$block findBTerm "scan_in\\\[$chain\\\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$input getName]]
+      $input connect $previous
+    }
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set port [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    remove_unloaded $old
+    puts "scan: chain $chain on $clock, [llength $order] flops"
+  }
+}
