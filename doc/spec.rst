@@ -183,6 +183,17 @@ the reads of a frame fall at even cycle offsets from a word's write and the
 writes at odd ones, so a read and a write of one address never fall in one
 cycle.
 
+The read of frame k begins in the cycle after frame k + 1 opens, so the frames
+that reach the window unit, the FFT and the trace unit are exactly those whose
+next frame has opened, in tag order. When intake stops after the read of
+frame k has begun and before its last sample is taken, the frame is still sent
+to the window unit in full, because the FFT takes whole frames only. The words
+not yet read at the stop are sent as zeros and are not read from the buffer.
+Such a frame has no frame_done, and it is the last frame to reach the trace
+unit before the next stream start. Its trace results must give no RF trigger
+and no record, so the alignment unit drops its ``trig_valid`` and the record
+unit drops its ``res_valid`` without counting a lost record.
+
 The stream is gap-free while the channel runs, and a stream break is handled
 as the Penpont-MKR interface manual, section RF input stream, gives.
 
@@ -196,6 +207,12 @@ that of sample 2w + 1 in bits 31:16. The active window is chosen by the
 configuration (CFG_WINDOW) and changes only at a frame boundary. The address
 is taken modulo 256, so a window number of 512 / N or more selects window
 b mod (512 / N).
+
+The window unit holds words 0 and 1 of every window in flip-flops, because
+their reads would be due before the first sample of a frame arrives, and reads
+every later word from the table three cycles before its first sample. It loads
+these copies from the table after rst_rf_n, before it serves a table access,
+and updates them with every table write.
 
 For sample j of a frame with components x (I or Q, signed 16 bits) and
 coefficient c (unsigned 16 bits), the window output is::
