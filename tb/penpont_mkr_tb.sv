@@ -582,6 +582,17 @@ module penpont_mkr_tb;
     end
   end
 
+  // rst_apb_n during the access phase of a bridge read
+  bit apb_reset_armed = 1'b0;
+
+  always @(negedge pclk) begin
+    if (apb_reset_armed && apb_psel && apb_penable) begin
+      apb_reset_armed = 1'b0;
+      #(5.0 * random_fraction());
+      rst_apb_n = 1'b0;
+    end
+  end
+
   // ports in reset
   int acq_quiet = 0;
   int dig_quiet = 0;
@@ -744,28 +755,15 @@ module penpont_mkr_tb;
     #(100.0 + 20.0 * random_fraction());
     checking = 1'b1;
     #(30.0 + 20.0 * random_fraction());
-    fork
-      begin
-        #(10.0 * random_fraction());
-        rst_rf_n = 1'b1;
-      end
-      begin
-        #(10.0 * random_fraction());
-        rst_acq_n = 1'b1;
-      end
-      begin
-        #(10.0 * random_fraction());
-        rst_dig_n = 1'b1;
-      end
-      begin
-        #(10.0 * random_fraction());
-        rst_mem_n = 1'b1;
-      end
-      begin
-        #(10.0 * random_fraction());
-        rst_apb_n = 1'b1;
-      end
-    join
+    rst_rf_n = 1'b1;
+    #(3.0 * random_fraction());
+    rst_acq_n = 1'b1;
+    #(3.0 * random_fraction());
+    rst_dig_n = 1'b1;
+    #(3.0 * random_fraction());
+    rst_mem_n = 1'b1;
+    #(3.0 * random_fraction());
+    rst_apb_n = 1'b1;
     #300.0;
     expect_register(REG_ID, ID_VALUE, '1, "ID");
   endtask
@@ -925,6 +923,10 @@ module penpont_mkr_tb;
 
   task automatic run_reset_each();
     longint kill;
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    bit abandoned;
     int lost_first;
     int lost_count;
     lost_first = param_int("mem_lost_first");
@@ -939,44 +941,34 @@ module penpont_mkr_tb;
     commit_config("cfg_a");
     channel_on(0);
     start_stream(param_int("s0_count"), 0);
-    fork
-      begin
-        wait_driven(param_int("acq_reset_at"));
-        #(random_fraction());
-        pulse_reset(1, 8.0 * PERIOD_ACQ);
-        #100.0;
-        expect_counter(0, 0);
-        expect_counter(1, param("pre_dig_off"));
-      end
-      begin
-        wait_driven(param_int("dig_reset_at"));
-        #(random_fraction());
-        pulse_reset(2, 8.0 * PERIOD_DIG);
-        #100.0;
-        expect_counter(1, 0);
-      end
-      begin
-        wait_driven(param_int("mem_hold_at"));
-        ready_beats = 2;
-        ready_mode = READY_BEATS;
-        wait_driven(param_int("mem_reset_at"));
-        #(random_fraction());
-        pulse_reset(3, 80.0);
-        ready_mode = READY_HIGH;
-        wait_driven(param_int("rf_hold_at"));
-        ready_mode = READY_LOW;
-      end
-      begin
-        wait_driven(param_int("rf_reset_at"));
-        #(random_fraction());
-        stop_stream();
-        kill = rf_edge;
-        pulse_reset(0, 80.0);
-        expect_counter(9, 0);
-        #300.0;
-        ready_mode = READY_HIGH;
-      end
-    join
+    wait_driven(param_int("acq_reset_at"));
+    #(random_fraction());
+    pulse_reset(1, 8.0 * PERIOD_ACQ);
+    #100.0;
+    expect_counter(0, 0);
+    expect_counter(1, param("pre_dig_off"));
+    wait_driven(param_int("dig_reset_at"));
+    #(random_fraction());
+    pulse_reset(2, 8.0 * PERIOD_DIG);
+    #100.0;
+    expect_counter(1, 0);
+    wait_driven(param_int("mem_hold_at"));
+    ready_beats = 2;
+    ready_mode = READY_BEATS;
+    wait_driven(param_int("mem_reset_at"));
+    #(random_fraction());
+    pulse_reset(3, 80.0);
+    ready_mode = READY_HIGH;
+    wait_driven(param_int("rf_hold_at"));
+    ready_mode = READY_LOW;
+    wait_driven(param_int("rf_reset_at"));
+    #(random_fraction());
+    stop_stream();
+    kill = rf_edge;
+    pulse_reset(0, 80.0);
+    expect_counter(9, 0);
+    #300.0;
+    ready_mode = READY_HIGH;
     expect_segment(0, 0, lost_first);
     expect_segment(0, lost_first + lost_count, param_int("rf_kept") - lost_first - lost_count);
     register_segment(0, param_int("s0_frames"), kill);
@@ -1001,21 +993,9 @@ module penpont_mkr_tb;
     channel_on(2);
     start_stream(param_int("s2_count"), 0);
     wait_driven(param_int("apb_reset_at"));
-    fork
-      begin
-        logic [31:0] data;
-        bit error;
-        int cycles;
-        bit abandoned;
-        apb_transfer(1'b0, REG_CNT_FRAMES, '0, data, error, cycles, abandoned);
-      end
-      begin
-        wait (apb_psel && apb_penable);
-        @(negedge pclk);
-        #(5.0 * random_fraction());
-        rst_apb_n = 1'b0;
-      end
-    join
+    apb_reset_armed = 1'b1;
+    apb_transfer(1'b0, REG_CNT_FRAMES, '0, data, error, cycles, abandoned);
+    if (!abandoned) fail("rst_apb_n did not meet the bridge read in flight");
     #80.0;
     rst_apb_n = 1'b1;
     expect_register(REG_ID, ID_VALUE, '1, "ID after rst_apb_n");
@@ -1105,19 +1085,15 @@ module penpont_mkr_tb;
     commit_config("cfg_b");
     channel_on(1);
     start_stream(param_int("s1_count"), 0);
-    fork
-      for (int i = 0; i < count; i++) begin
-        wait (link_presented[0] == position[0] + i);
-        #(0.8 * real'(i));
-        pulse_reset(1, 8.0 * PERIOD_ACQ);
-      end
-      for (int i = 0; i < count; i++) begin
-        wait (link_presented[1] == position[1] + i);
-        #(1.0 * real'(i));
-        pulse_reset(2, 8.0 * PERIOD_DIG);
-      end
-      switch_off_when(param_int("s1_off"));
-    join
+    for (int i = 0; i < count; i++) begin
+      wait (link_presented[0] == position[0] + i);
+      #(0.8 * real'(i));
+      pulse_reset(1, 8.0 * PERIOD_ACQ);
+      wait (link_presented[1] == position[1] + i);
+      #(1.0 * real'(i));
+      pulse_reset(2, 8.0 * PERIOD_DIG);
+    end
+    switch_off_when(param_int("s1_off"));
     wait_driven(param_int("s1_count"));
     for (int k = 0; k < param_int("s1_frames"); k++) begin
       int sweep;
@@ -1155,16 +1131,14 @@ module penpont_mkr_tb;
     count = param_int("mem_sweep_count");
     channel_on(2);
     start_stream(param_int("s2_count"), 0);
-    fork
-      for (int i = 0; i < count; i++) begin
-        wait_driven((first + step * i + 4) * HOP);
-        repeat (i) @(negedge clk_rf);
-        #(0.2 * random_fraction());
-        pulse_reset(3, 80.0);
-        release_time = $realtime;
-      end
-      switch_off_when(param_int("s2_off"));
-    join
+    for (int i = 0; i < count; i++) begin
+      wait_driven((first + step * i + 4) * HOP);
+      repeat (i) @(negedge clk_rf);
+      #(0.2 * random_fraction());
+      pulse_reset(3, 80.0);
+      release_time = $realtime;
+    end
+    switch_off_when(param_int("s2_off"));
     wait_driven(param_int("s2_count"));
     drain(2000.0);
     total = param_int("s2_frames");
@@ -1380,19 +1354,15 @@ module penpont_mkr_tb;
     ready_mode = READY_RANDOM;
     channel_on(0);
     start_stream(param_int("s0_count"), 0);
-    fork
-      begin
-        wait_driven(param_int("fifo_check_at"));
-        @(negedge clk_dig);
-        #0.1;
-        // the waiting event may sit in the FIFO or in the alignment unit's head register
-        if (link_accepted[1] != param_int("fifo_check_accepted") && link_accepted[1] != param_int("fifo_check_accepted") + 1)
-          fail($sformatf("%0d digital events taken behind a waiting head, expected %0d or %0d", link_accepted[1],
-                         param_int("fifo_check_accepted"), param_int("fifo_check_accepted") + 1));
-        if (dig_evt_ready !== 1'b0) fail("dig_evt_ready high with the FIFO full");
-      end
-      switch_off_when(param_int("s0_off"));
-    join
+    wait_driven(param_int("fifo_check_at"));
+    @(negedge clk_dig);
+    #0.1;
+    // the waiting event may sit in the FIFO or in the alignment unit's head register
+    if (link_accepted[1] != param_int("fifo_check_accepted") && link_accepted[1] != param_int("fifo_check_accepted") + 1)
+      fail($sformatf("%0d digital events taken behind a waiting head, expected %0d or %0d", link_accepted[1],
+                     param_int("fifo_check_accepted"), param_int("fifo_check_accepted") + 1));
+    if (dig_evt_ready !== 1'b0) fail("dig_evt_ready high with the FIFO full");
+    switch_off_when(param_int("s0_off"));
     wait_driven(param_int("s0_count"));
     expect_segment(0, 0, param_int("s0_frames"));
     register_segment(0, param_int("s0_frames"), NEVER);
@@ -1428,32 +1398,28 @@ module penpont_mkr_tb;
     commit_config("cfg_a");
     channel_on(0);
     start_stream(param_int("s0_count"), 0);
-    fork
-      begin
-        wait_driven(param_int("commit_b_at"));
-        write_config("cfg_b");
-        low[1] = opened(segment_driven);
-        reg_write(REG_CFG_COMMIT, 32'h1);
-        high[1] = opened(segment_driven);
-        // this commit is held until both units have loaded the previous one
-        write_config("cfg_c");
-        low[2] = opened(segment_driven);
-        reg_write(REG_CFG_COMMIT, 32'h1);
-        high[2] = opened(segment_driven);
-        #50.0;
-        expect_register(REG_STATUS, 32'h1, '1, "STATUS with a commit pending");
-        wait_driven(param_int("commit_d_at"));
-        write_config("cfg_d");
-        low[3] = opened(segment_driven);
-        reg_write(REG_CFG_COMMIT, 32'h1);
-        high[3] = opened(segment_driven);
-        #50.0;
-        expect_register(REG_STATUS, 32'h1, '1, "STATUS with a commit pending");
-        wait_driven(param_int("status_clear_at"));
-        expect_register(REG_STATUS, 32'h0, '1, "STATUS after the commit applied");
-      end
-      switch_off_when(param_int("s0_off"));
-    join
+    wait_driven(param_int("commit_b_at"));
+    write_config("cfg_b");
+    low[1] = opened(segment_driven);
+    reg_write(REG_CFG_COMMIT, 32'h1);
+    high[1] = opened(segment_driven);
+    // this commit is held until both units have loaded the previous one
+    write_config("cfg_c");
+    low[2] = opened(segment_driven);
+    reg_write(REG_CFG_COMMIT, 32'h1);
+    high[2] = opened(segment_driven);
+    #50.0;
+    expect_register(REG_STATUS, 32'h1, '1, "STATUS with a commit pending");
+    wait_driven(param_int("commit_d_at"));
+    write_config("cfg_d");
+    low[3] = opened(segment_driven);
+    reg_write(REG_CFG_COMMIT, 32'h1);
+    high[3] = opened(segment_driven);
+    #50.0;
+    expect_register(REG_STATUS, 32'h1, '1, "STATUS with a commit pending");
+    wait_driven(param_int("status_clear_at"));
+    expect_register(REG_STATUS, 32'h0, '1, "STATUS after the commit applied");
+    switch_off_when(param_int("s0_off"));
     wait_driven(param_int("s0_count"));
     frames = param_int("s0_a_frames");
     current = 0;

@@ -409,7 +409,7 @@ def reset_all():
     case.put_config("cfg_b", cfg_b)
     acq = [event(start, first + step * i, rng.randrange(HOP), (first + step * i) * HOP + 48)
            for i in range(sweeps)]
-    dig = [event(start, first + step * i, rng.randrange(HOP), (first + step * i) * HOP + 48)
+    dig = [event(start, first + step * i, rng.randrange(HOP), (first + step * i) * HOP + 72)
            for i in range(sweeps)]
     case.param("sweep_count", sweeps)
     case.param("sweep_first", first)
