@@ -17,12 +17,12 @@ SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 LOAD := flow/lib/load.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
 
 SYNTH_INPUTS := $(RTL_FILES) $(wildcard models/macros/*.sv) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LOAD) $(SDC) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LOAD) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
   $(BLOCK)/floorplan.tcl $(BLOCK)/clock.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(LOAD) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/lib/cts.tcl $(BLOCK)/clock.tcl
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/lib/route.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/final.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
 
 OPENROAD := openroad -no_init -exit
@@ -32,7 +32,7 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(T
 stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all synth floorplan place cts route final views check-floorplan reports FORCE
+.PHONY: all ci synth floorplan place cts route final views check-floorplan reports FORCE
 all: views
 
 synth: $(BUILD)/1_synth.v
@@ -41,6 +41,7 @@ place: $(BUILD)/3_place.odb $(BUILD)/3_place.func.rpt $(BUILD)/3_place.shift.rpt
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
+ci: place
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
 
 HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 6_final.hash 6_views.hash)
@@ -73,7 +74,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(call timed,final,$(OPENROAD) flow/lib/final.tcl > $(BUILD)/6_final.log 2>&1)
 
 $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib &: $(BUILD)/6_views.hash
-	$(call timed,views,$(OPENROAD) flow/lib/views.tcl > $(BUILD)/6_views.log 2>&1)
+	$(call timed,views,for view in lef ss ff; do VIEW=$$view $(OPENROAD) flow/lib/views.tcl > $(BUILD)/6_views_$$view.log 2>&1; done)
 
 # timing of a stored stage in one mode; an SDC name that matches nothing fails it
 $(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(LOAD) $(SDC) flow/lib/report.tcl

@@ -142,7 +142,7 @@ set_false_path -hold -from [get_clocks clk_rf] -to [get_clocks clk_dig]
 # held record and its request
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_rf] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks clk_rf] -to [get_clocks clk_mem]
-# record acknowledge
+# record acknowledge into clk_rf
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_mem] -to [get_clocks clk_rf]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_rf]
 # bridge requests and words, RF_ON and START_TS into clk_rf

@@ -55,6 +55,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# functional ports
+# The tester holds the functional inputs and ignores the functional outputs while it shifts, so their paths are not
+# timed in this mode.
+set_false_path -from [get_ports {rf_iq_valid rf_iq_data* acq_evt_valid acq_evt_time* dig_evt_valid dig_evt_time* rec_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_false_path -to [get_ports {rf_trig rf_trig_marker* acq_evt_ready dig_evt_ready rec_tvalid rec_tdata* rec_tlast apb_prdata* apb_pready apb_pslverr}]
+
 # resets
 # Asserted asynchronously into the reset synchronizers and released on their clocks. The bound of one shift period
 # keeps the assertion's spread below one cycle, and hold is not checked because the release is synchronized.
@@ -90,7 +96,7 @@ set_false_path -hold -from [get_clocks clk_rf] -to [get_clocks clk_dig]
 # record and its request
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_rf] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks clk_rf] -to [get_clocks clk_mem]
-# record acknowledge
+# record acknowledge into clk_rf
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_mem] -to [get_clocks clk_rf]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_rf]
 # bridge, RF_ON and START_TS into clk_rf

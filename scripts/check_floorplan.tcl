@@ -165,12 +165,17 @@ set sides {
 set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [string map {\\ {}} [$bterm getName]]
+  set matched 0
   set box [$bterm getBBox]
   set edge [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
   dict for {side patterns} $sides {
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern $name] && !$matched} {
+        set matched 1
         incr counted
         if {$edge ne $side} {
           lappend misplaced "$name $edge"
@@ -178,8 +183,11 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+  if {!$matched} {
+    lappend misplaced "$name on no interface"
+  }
 }
-result pin_sides [expr {![llength $misplaced] && $counted == [llength [$block getBTerms]]}] \
+result pin_sides [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "$counted pins on their interface's side"}]
 set clock_pin [[$block findBTerm clk_rf] getBBox]
 result clk_rf_pin [expr {abs(([$clock_pin yMin] + [$clock_pin yMax]) / 2 - $middle_y) < $dbu}] "[um [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]] um, centre line at [um $middle_y] um"

@@ -3,7 +3,6 @@ read_libraries
 read_physical
 read_verilog $out/1_synth.v
 link_design $design
-read_constraints flow
 
 # core size from the netlist
 set block [ord::get_db_block]

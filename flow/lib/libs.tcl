@@ -36,3 +36,8 @@ proc design_lefs {} {
   }
   return $files
 }
+
+proc stdcell_gds {} {
+  global platform vt_flavours
+  return [lmap flavour $vt_flavours {set path $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds}]
+}

@@ -4,6 +4,10 @@ set out $::env(BUILD)
 set_thread_count $thread_count
 
 proc read_libraries {} {
+  # the kit's FF and SS views differ in a few arcs, and each macro view is read once per corner
+  suppress_message STA 1111
+  suppress_message STA 1212
+  suppress_message STA 1140
   define_corners ss ff
   foreach lib [stdcell_libs SS] {
     read_liberty -corner ss $lib

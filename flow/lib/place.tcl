@@ -17,4 +17,5 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_vt_share
+global_connect
 write_db $out/3_place.odb

@@ -11,14 +11,45 @@ proc net_driver {net} {
   return ""
 }
 
+# clock gates on a net, through the buffers of a trunk
 proc clock_gates_on {net} {
   set gates {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    } elseif {[string match BUF* $master]} {
+      lappend gates {*}[clock_gates_on [[$inst findITerm Y] getNet]]
     }
   }
   return $gates
+}
+
+# names of up to limit registers and macros below a clock net, through its tree
+proc clock_sinks {net limit} {
+  set names {}
+  set queue [list $net]
+  while {[llength $queue] && [llength $names] < $limit} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      } else {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return $names
 }
 
 # the register behind a gate's enable, through at most one inverter or buffer
@@ -50,8 +81,7 @@ proc rf_gates {} {
   set gates [dict create root $root]
   foreach gate [clock_gates_on [[$root findITerm GCLK] getNet]] {
     set votes {A 0 F 0 T 0}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      set name [[$iterm getInst] getName]
+    foreach name [clock_sinks [[$gate findITerm GCLK] getNet] 500] {
       set region T
       dict for {candidate prefixes} $rf_gate_units {
         foreach prefix $prefixes {
@@ -142,9 +172,9 @@ proc clock_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# The trunk: the root gate's output runs east on the centre line through a buffer at each regional gate and one
-# between F and T. Each trunk load goes to the nearest tap. The ungated clk_rf registers get their own buffer,
-# so that the root gate stays the first cell on the pin.
+# The trunk: the root gate's output runs east on the centre line to one buffer beside each regional gate, which
+# drives that gate and its enable register. Every other trunk load goes to the nearest buffer. The ungated clk_rf
+# registers get their own buffer, so that the root gate stays the first cell on the pin.
 set rf_trunk_buffer BUFx12f_ASAP7_75t_L
 proc build_rf_trunk {} {
   global rf_trunk_buffer
@@ -165,7 +195,6 @@ proc build_rf_trunk {} {
   foreach region {A F T} {
     lappend taps $region [lindex [[dict get $gates $region] getLocation] 0]
   }
-  set taps [linsert $taps 4 FT [expr {([dict get $taps F] + [dict get $taps T]) / 2}]]
   set trunk [[$root findITerm GCLK] getNet]
   set assigned {}
   foreach iterm [clock_loads $trunk] {
@@ -174,34 +203,23 @@ proc build_rf_trunk {} {
     dict lappend assigned $nearest $iterm
   }
   set ungated_net [[lindex $ungated 0] getNet]
-  set nets {}
-  set downstream {}
-  foreach {tap_x tap} [lreverse $taps] {
-    set loads [concat [expr {[dict exists $assigned $tap] ? [dict get $assigned $tap] : {}}] $downstream]
+  set nets [list $trunk]
+  foreach {tap tap_x} $taps {
+    set loads [dict get $assigned $tap]
     insert_buffer -buffer_cell $rf_trunk_buffer -net [$trunk getName] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
       -location [list [expr {double($tap_x) / $dbu}] [expr {double($root_y + $row_height) / $dbu}]] \
       -buffer_name rf_trunk_$tap -net_name rf_trunk_$tap
     set buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
-    set downstream [list [$buffer findITerm A]]
     lappend nets [[$buffer findITerm Y] getNet]
   }
   return [list $ungated_net $nets]
 }
 
-# arrival of the clk_rf edge at each gate, mean of early and late, in ps
+# latest and earliest arrival of the clk_rf edge at each gate, over both corners, in ps
 proc report_rf_trunk {} {
-  set gates [rf_gates]
-  dict for {region gate} $gates {
+  dict for {region gate} [rf_gates] {
     set pin [sta_pin [$gate findITerm CLK]]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times clk_rf]} {
-      puts "clock: gate $region has no clk_rf arrival"
-      continue
-    }
-    puts -nonewline "clock: gate $region [$gate getName] clk_rf arrival"
-    dict for {corner seconds} [dict get $times clk_rf] {
-      puts -nonewline [format " %s %.1f ps" $corner [expr {$seconds * 1e12}]]
-    }
-    puts ""
+    puts [format "clock: gate %s %s clk_rf arrival %.1f to %.1f ps" $region [$gate getName] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
 }
