@@ -22,6 +22,7 @@ module mkr_align #(
   output logic [3:0]   dig_fifo_rptr_gray,
   input  logic         trig_valid,
   input  logic [4:0]   trig_flags,
+  input  logic [15:0]  trig_tag,
   output logic         rf_trig,
   output logic [4:0]   rf_trig_marker,
   output logic         ev_valid,
@@ -37,6 +38,10 @@ module mkr_align #(
   output logic [15:0]  cnt_dig_late,
   output logic         align_busy
 );
+
+  logic [15:0] last_done_tag;
+  logic [15:0] done_distance;
+  logic        trig_complete;
 
   localparam logic [47:0] HOP = 48'(FFT_POINTS / 2);
 
@@ -306,14 +311,28 @@ module mkr_align #(
     end
   end
 
+  // last complete frame
+  // a frame cut off by a stop still runs through the FFT and the trace unit whole, so its
+  // decision is dropped here unless the frame was reported complete
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_done_tag <= 16'hffff;
+    end else if (frame_done) begin
+      last_done_tag <= done_tag;
+    end
+  end
+
+  assign done_distance = last_done_tag - trig_tag;
+  assign trig_complete = !done_distance[15];
+
   // rf trigger output
   always_ff @(posedge clk) begin
     if (rst) begin
       rf_trig <= 1'b0;
       rf_trig_marker <= '0;
     end else begin
-      rf_trig <= trig_valid && trig_flags != '0;
-      rf_trig_marker <= trig_valid ? trig_flags : '0;
+      rf_trig <= trig_valid && trig_complete && trig_flags != '0;
+      rf_trig_marker <= trig_valid && trig_complete ? trig_flags : '0;
     end
   end
 

@@ -445,6 +445,7 @@ module penpont_mkr #(
     .intake_stop        (intake_stop),
     .trig_valid         (trig_valid),
     .trig_flags         (trig_flags),
+    .trig_tag           (res_tag),
     .rf_trig            (rf_trig),
     .rf_trig_marker     (rf_trig_marker),
     .acq_fifo_data      (acq_fifo_data),
