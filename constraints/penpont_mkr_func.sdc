@@ -99,11 +99,17 @@ set_input_delay {*}$outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite a
 set_output_delay {*}$outside -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# scan
-# scan_out follows the last register of each chain and has no receiver in this mode; the shift mode times it
-set_false_path -to [get_ports {scan_out*}]
-# scan_in reaches only scan inputs, which this mode does not select; the shift mode times it
-set_false_path -from [get_ports {scan_in*}]
+# scan ports, idle in this mode and held to half of their chain clock's period
+set chain_clocks {clk_rf clk_rf clk_rf clk_rf clk_mem clk_acq clk_dig pclk}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set outside [at_mean_arrival $clock]
+  set budget [expr {0.5 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # resets
 # Each reset port is asserted asynchronously into the reset synchronizers, which release it on their own clock. The

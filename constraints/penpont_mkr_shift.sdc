@@ -55,11 +55,32 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# functional ports
-# The tester holds the functional inputs and ignores the functional outputs while it shifts, so their paths are not
-# timed in this mode.
-set_false_path -from [get_ports {rf_iq_valid rf_iq_data* acq_evt_valid acq_evt_time* dig_evt_valid dig_evt_time* rec_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_false_path -to [get_ports {rf_trig rf_trig_marker* acq_evt_ready dig_evt_ready rec_tvalid rec_tdata* rec_tlast apb_prdata* apb_pready apb_pslverr}]
+# functional ports, idle while shifting and held to half the shift period
+set outside [at_mean_arrival clk_rf]
+set_input_delay {*}$outside -max 5000 [get_ports {rf_iq_valid rf_iq_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {rf_iq_valid rf_iq_data*}]
+set_output_delay {*}$outside -max 5000 [get_ports {rf_trig rf_trig_marker*}]
+set_output_delay {*}$outside -min 0 [get_ports {rf_trig rf_trig_marker*}]
+set outside [at_mean_arrival clk_acq]
+set_input_delay {*}$outside -max 5000 [get_ports {acq_evt_valid acq_evt_time*}]
+set_input_delay {*}$outside -min 0 [get_ports {acq_evt_valid acq_evt_time*}]
+set_output_delay {*}$outside -max 5000 [get_ports acq_evt_ready]
+set_output_delay {*}$outside -min 0 [get_ports acq_evt_ready]
+set outside [at_mean_arrival clk_dig]
+set_input_delay {*}$outside -max 5000 [get_ports {dig_evt_valid dig_evt_time*}]
+set_input_delay {*}$outside -min 0 [get_ports {dig_evt_valid dig_evt_time*}]
+set_output_delay {*}$outside -max 5000 [get_ports dig_evt_ready]
+set_output_delay {*}$outside -min 0 [get_ports dig_evt_ready]
+set outside [at_mean_arrival clk_mem]
+set_input_delay {*}$outside -max 5000 [get_ports rec_tready]
+set_input_delay {*}$outside -min 0 [get_ports rec_tready]
+set_output_delay {*}$outside -max 5000 [get_ports {rec_tvalid rec_tdata* rec_tlast}]
+set_output_delay {*}$outside -min 0 [get_ports {rec_tvalid rec_tdata* rec_tlast}]
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -max 5000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$outside -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # resets
 # Asserted asynchronously into the reset synchronizers and released on their clocks. The bound of one shift period

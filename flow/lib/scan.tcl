@@ -66,36 +66,37 @@ proc remove_unloaded {net} {
   }
 }
 
-# the clock port that reaches a clock pin through buffers, inverters and clock gates
+# the clock port that reaches a clock pin through buffers, inverters and clock gates, remembered per net
+set clock_source_of {}
 proc clock_source {iterm} {
+  global clock_source_of
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[dict exists $clock_source_of $net]} {
+    return [dict get $clock_source_of $net]
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  if {$source eq ""} {
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
-        set driver $candidate
+        set inst [$candidate getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [$inst findITerm A]
+        }
+        if {$input ne "NULL"} {
+          set source [clock_source $input]
+        }
       }
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
   }
-  return ""
+  dict set clock_source_of $net $source
+  return $source
 }
 
 proc scan_order {insts} {
