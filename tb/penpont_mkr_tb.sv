@@ -8,7 +8,7 @@ module penpont_mkr_tb;
   localparam int SAMPLE_DEPTH = 65536;
   localparam int RECORD_DEPTH = 1024;
   localparam int EVENT_DEPTH = 1024;
-  localparam int SEGMENTS = 4;
+  localparam int SEGMENTS = 6;
   localparam int FRAMES = 512;
   localparam int QUIET_GRACE = 6;
   localparam real RECORD_TIMEOUT_NS = 20000.0;
@@ -92,6 +92,7 @@ module penpont_mkr_tb;
   string case_folder;
   int unsigned seed = 1;
   int unsigned random_state = 1;
+  int unsigned noise_state = 1;
   int errors = 0;
   int error_limit = 40;
   bit checking = 1'b0;
@@ -105,6 +106,14 @@ module penpont_mkr_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  // don't-care data of the links, kept apart so that it moves no other random choice
+  function automatic int unsigned noise_word();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
   endfunction
 
   function automatic int random_below(int limit);
@@ -340,10 +349,18 @@ module penpont_mkr_tb;
     expect_register(COUNTER_ADDRESS[index], {16'h0, 16'(expected)}, '1, {"CNT_", COUNTER_NAME[index]});
   endtask
 
-  task automatic check_counters();
+  task automatic check_counter_set(input string prefix);
     for (int i = 0; i < COUNTERS; i++) begin
-      if (parameter_value.exists({"end_", COUNTER_NAME[i]})) expect_counter(i, param({"end_", COUNTER_NAME[i]}));
+      if (parameter_value.exists({prefix, COUNTER_NAME[i]})) expect_counter(i, param({prefix, COUNTER_NAME[i]}));
     end
+  endtask
+
+  task automatic check_counters();
+    check_counter_set("end_");
+  endtask
+
+  task automatic expect_rf_counters_clear();
+    for (int i = 2; i <= 10; i++) expect_counter(i, 0);
   endtask
 
   // event links
@@ -402,6 +419,7 @@ module penpont_mkr_tb;
         end
       end
     end
+    if (!valid) timestamp = {noise_word(), noise_word()};
     if (link_expect_ready[link] && ready !== 1'b1)
       fail($sformatf("%s_evt_ready low with the channel off", link == 0 ? "acq" : "dig"));
     if (valid && ready === 1'b1) link_pending[link] = 1'b1;
@@ -621,8 +639,8 @@ module penpont_mkr_tb;
 
   // expected records and triggers
   logic [255:0] expected_record [SEGMENTS][FRAMES];
-  int trigger_frames [SEGMENTS] = '{0, 0, 0, 0};
-  longint trigger_kill [SEGMENTS] = '{NEVER, NEVER, NEVER, NEVER};
+  int trigger_frames [SEGMENTS] = '{default: 0};
+  longint trigger_kill [SEGMENTS] = '{default: NEVER};
   int trigger_latency = -1;
 
   function automatic string record_fields(logic [255:0] record);
@@ -983,11 +1001,15 @@ module penpont_mkr_tb;
     register_segment(1, param_int("s1_frames"), NEVER);
     expect_no_record(1000.0, "after segment 1");
 
-    // link resets with the channel off and the clocks gated
+    // link and record resets with the channel off and the clocks gated
     pulse_reset(1, 8.0 * PERIOD_ACQ);
     #(50.0 * random_fraction());
     pulse_reset(2, 8.0 * PERIOD_DIG);
+    #(50.0 * random_fraction());
+    pulse_reset(3, 80.0);
     #300.0;
+    expect_counter(11, 0);
+    expect_counter(12, 0);
     commit_config("cfg_b");
 
     channel_on(2);
@@ -1007,6 +1029,30 @@ module penpont_mkr_tb;
     expect_no_record(1000.0, "after rst_apb_n");
     plain_segment(3);
     expect_no_record(1000.0, "after segment 3");
+    check_counter_set("mid_");
+
+    // rst_rf_n alone with the channel off and the clocks stopped, then a switch-on without a commit
+    #(real'(param_int("stop_ns")));
+    pulse_reset(0, 80.0);
+    #300.0;
+    expect_rf_counters_clear();
+    expect_register(REG_STATUS, 32'h0, '1, "STATUS after rst_rf_n");
+    plain_segment(4);
+    expect_no_record(1000.0, "after segment 4");
+
+    // the same inside rst_dig_n, so that the clk_rf reset hold is already up when rst_rf_n comes
+    commit_config("cfg_b");
+    #(real'(param_int("stop_ns")));
+    rst_dig_n = 1'b0;
+    #(20.0 + 20.0 * random_fraction());
+    pulse_reset(0, 80.0);
+    #(20.0 * random_fraction());
+    rst_dig_n = 1'b1;
+    #300.0;
+    expect_rf_counters_clear();
+    expect_register(REG_STATUS, 32'h0, '1, "STATUS after rst_rf_n");
+    plain_segment(5);
+    expect_no_record(1000.0, "after segment 5");
     check_counters();
   endtask
 
@@ -1505,6 +1551,8 @@ module penpont_mkr_tb;
     void'($value$plusargs("max_errors=%d", error_limit));
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0) random_state = 1;
+    noise_state = 32'h2545F491 ^ (seed * 32'h9E3779B1);
+    if (noise_state == 0) noise_state = 1;
     clock_phase[0] = period_rf * random_fraction();
     clock_phase[1] = PERIOD_ACQ * random_fraction();
     clock_phase[2] = PERIOD_DIG * random_fraction();

@@ -207,15 +207,18 @@ class Case:
             thresholds.append(levels[len(levels) // 2])
         return dict(base, thresholds=thresholds)
 
+    def put_counters(self, prefix):
+        for key in COUNTERS:
+            if key not in self.bench_counted:
+                self.param(prefix + key, self.counters.get(key, 0) & 0xFFFF)
+
     def write(self):
         folder = os.path.join(ROOT, "tests", "cases", self.name)
         os.makedirs(folder, exist_ok=True)
         self.param("samples_total", len(self.samples))
         self.param("records_total", len(self.records))
         self.param("events_total", len(self.events))
-        for key in COUNTERS:
-            if key not in self.bench_counted:
-                self.param("end_" + key, self.counters.get(key, 0) & 0xFFFF)
+        self.put_counters("end_")
 
         def emit(name, lines):
             with open(os.path.join(folder, name), "w") as handle:
@@ -329,11 +332,12 @@ def reset_each():
     case.put_config("cfg_a", cfg_a)
     acq = on_time_events(rng, start, 8, 0, 2, 50)
     acq += [event(start, 11, rng.randrange(HOP), 8 * HOP + 10 + 2 * i, kept=False) for i in range(3)]
-    acq.append(event(start, 8, rng.randrange(HOP), acq_reset_at, spread=32))
+    # sent one sample after the reset point, so that it is not taken before the reset reaches the link
+    acq.append(event(start, 8, rng.randrange(HOP), acq_reset_at + 1, spread=32))
     acq += on_time_events(rng, start, 20, 9, 2, 50)
     dig = on_time_events(rng, start, 12, 0, 1, 100)
     dig += [event(start, 15, rng.randrange(HOP), 12 * HOP + 10 + 2 * i, kept=False) for i in range(3)]
-    dig.append(event(start, 12, rng.randrange(HOP), dig_reset_at, spread=32))
+    dig.append(event(start, 12, rng.randrange(HOP), dig_reset_at + 1, spread=32))
     dig += on_time_events(rng, start, 20, 13, 1, 100)
     result = case.evaluate("reset_each s0", samples, start, frame_list(cfg_a, 30, True), acq, dig,
                            rf_reset_at)
@@ -365,6 +369,8 @@ def reset_each():
     case.put_events(2, 1, dig)
     case.put_records("s2", records_of(result))
     case.count(result, len(result["frames"]))
+    # records written since the idle rst_mem_n
+    written = len(result["frames"])
 
     # segment 3: the loaded configuration survives rst_apb_n
     start = rng.getrandbits(48)
@@ -372,8 +378,22 @@ def reset_each():
     acq = on_time_events(rng, start, 6, 0, 1, 100)
     dig = on_time_events(rng, start, 6, 0, 1, 100)
     plain_segment(case, 3, samples, start, cfg_b, acq, dig, 6, False)
+    written += 6
+    case.counters["rec_written"] = written
+    case.put_counters("mid_")
 
-    case.counters["rec_written"] = 7 + case.counters["frames"]
+    # segments 4 and 5: rst_rf_n with the channel off and the clocks stopped, alone and inside
+    # rst_dig_n, each followed by a switch-on without a commit
+    case.param("stop_ns", 3000)
+    for segment in (4, 5):
+        case.counters = {"rec_written": case.counters["rec_written"]}
+        start = rng.getrandbits(48)
+        samples = busy_signal(rng, 10 * HOP)
+        acq = on_time_events(rng, start, 5, 0, 1, 100)
+        dig = on_time_events(rng, start, 5, 0, 1, 100)
+        plain_segment(case, segment, samples, start, dict(model.RESET_CONFIG), acq, dig, 5, False)
+        case.counters["rec_written"] += 5
+
     case.param("watchdog_us", 150)
     case.write()
 
@@ -607,6 +627,9 @@ def events():
         event(start, 13, 100, 14 * HOP + 30),
         event(start, 18, 7, 17 * HOP + 30),
     ]
+    # queued behind the head that waits for frame 18, so placed only when it opens
+    acq += [event(start, later, (37 * i + 11) % HOP, 17 * HOP + 34 + 4 * i)
+            for i, later in enumerate((16, 17, 15, 17, 14, 16))]
     acq += [event(start, k, rng.randrange(HOP), k * HOP + 20) for k in range(19, 25)]
     acq += [
         event(start, 40, 5, 25 * HOP + 20),
@@ -642,6 +665,28 @@ def events():
     case.write()
 
 
+def rounding_samples(rng):
+    # every stage-2 output of the first quarter lies on a rounding boundary of the first
+    # multiplier input and rounds to -32767, so bins 4m other than bin 0 stay empty
+    def product(x):
+        return (x * 65535 + 1) >> 1
+
+    first = []
+    second = []
+    for j in range(HOP // 2):
+        # bit 2 set in the stored samples of even positions below 32, where an error of a few
+        # units rounds down and fills bin 128 (marker 3)
+        bit = 1 if j % 2 == 0 and j < 32 else 0
+        while True:
+            x = -rng.randrange(1, 32768)
+            pair = -32768 - x
+            if (product(x) >> 2) & 1 == bit and (product(pair) >> 2) & 1 == bit:
+                break
+        first.append(x)
+        second.append(pair)
+    return [(v, v) for v in first + second] + [(0, 0)] * (2 * HOP)
+
+
 def fullscale():
     case = Case("fullscale", 19)
     rng = case.rng
@@ -651,6 +696,7 @@ def fullscale():
         tone(2, 32767.0),
         tone(2, 32767.0, math.pi / 3),
         None,
+        "rounding",
         tone(1, 32767.0, 0.4),
         tone(-2, 32767.0, 1.1),
         tone(127, 32767.0, 2.0),
@@ -662,6 +708,9 @@ def fullscale():
     for piece in pieces:
         if piece is None:
             samples += [(-32768, -32768)] * (3 * HOP)
+        elif piece == "rounding":
+            rounding_frame = len(samples) // HOP
+            samples += rounding_samples(rng)
         else:
             samples += signal(rng, len(samples), 3 * HOP, [piece], 0.0)
     frames = complete_frames(len(samples)) - 2
@@ -683,7 +732,9 @@ def fullscale():
     case.put_config("cfg_a", cfg)
     acq = on_time_events(rng, start, frames, 0, 1, 100)
     dig = on_time_events(rng, start, frames, 0, 1, 100)
-    plain_segment(case, 0, samples, start, cfg, acq, dig, frames, True)
+    result = plain_segment(case, 0, samples, start, cfg, acq, dig, frames, True)
+    if result["frames"][rounding_frame]["fields"]["triples"][4][1] != 0:
+        raise SystemExit("fullscale: bin 128 of the rounding frame is not empty")
     case.counters["rec_written"] = frames
     case.param("watchdog_us", 100)
     case.write()
