@@ -41,7 +41,8 @@ place: $(BUILD)/3_place.odb $(BUILD)/3_place.func.rpt $(BUILD)/3_place.shift.rpt
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
-ci: place
+ci:
+	bash scripts/ci.sh
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
 
 HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 6_final.hash 6_views.hash)

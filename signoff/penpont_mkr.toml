@@ -50,3 +50,42 @@ reason = "scan chains are stitched after placement; test_mode only opens the clo
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The specification budgets the scan ports in the shift mode and the functional ports in the functional mode
+# only. The other mode holds them idle; the SDC gives them half of their clock's period, and these entries
+# state that budget so that every port is held to one in every mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+
+[[timing.port]]
+name = "rf_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "acq_evt_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dig_evt_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# every landing: model, unit benches, the sign-off function group, the flow through placement
+# and the early sign-off of the placed database
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "== $name"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass, $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL, $(( $(date +%s) - start )) s"
+  fi
+}
+
+step "reference model" python3 model/check_model.py
+step "fft unit bench" bash scripts/fft_unit.sh
+step "trace unit bench" bash scripts/trace_unit.sh
+step "four-state reset simulation" bash scripts/reset_sim.sh
+step "sign-off lock, design, bench, coverage, mutants" \
+  signoff run signoff/penpont_mkr.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
+step "flow through global placement and floorplan check" make place THREADS="$threads"
+step "early sign-off of the placed database" \
+  signoff run signoff/penpont_mkr.toml --early build/penpont_mkr/3_place.odb -j "$threads"
+step "SLVT share and utilization at placement" \
+  env DB=build/penpont_mkr/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
+
+if [ ${#failures[@]} -gt 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

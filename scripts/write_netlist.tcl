@@ -1,0 +1,7 @@
+source flow/lib/libs.tcl
+source flow/penpont_mkr/setup.tcl
+foreach lef [design_lefs] {
+  read_lef $lef
+}
+read_db $::env(DB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
