@@ -21,8 +21,8 @@ if {[file exists $out/$stage.spef]} {
 
 proc capture {command} {
   sta::redirect_string_begin
-  catch {uplevel 1 $command} message
-  return "[sta::redirect_string_end]$message"
+  set failed [catch {uplevel 1 $command} message]
+  return "[sta::redirect_string_end][expr {$failed ? $message : ""}]"
 }
 
 # constraint checks
@@ -30,7 +30,7 @@ set problems {}
 set excepted {}
 foreach line [split [capture {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}] "\n"] {
   set name [string trim $line]
-  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || $name eq "" || $name eq "0"} {
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || $name eq ""} {
     continue
   }
   # an endpoint that only false paths reach has no path at all, even an unconstrained one

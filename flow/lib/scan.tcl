@@ -111,7 +111,26 @@ proc scan_order {insts} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-# stitch after global placement: chains per clock, clk_rf split by x into equal parts
+# the cell or port that drives a clock pin's net: a clock gate, or the clock port itself before the tree
+set clock_branch_of {}
+proc clock_branch {iterm} {
+  global clock_branch_of
+  set net [$iterm getNet]
+  if {![dict exists $clock_branch_of $net]} {
+    set branch [$net getName]
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set branch [[$candidate getInst] getName]
+      }
+    }
+    dict set clock_branch_of $net $branch
+  }
+  return [dict get $clock_branch_of $net]
+}
+
+# Stitch after global placement: chains per clock, a clock with several chains split into equal parts. Within a
+# clock the flops go branch by branch (ungated, then behind each gate), so that a chain crosses between branches,
+# whose insertion delays differ, only a few times.
 proc stitch_scan_chains {chains} {
   set block [ord::get_db_block]
   set by_clock {}
@@ -134,8 +153,8 @@ proc stitch_scan_chains {chains} {
     if {![dict exists $by_clock $clock]} {
       error "no scan flop on $clock"
     }
-    set keyed [lmap inst [dict get $by_clock $clock] {list [lindex [$inst getLocation] 0] $inst}]
-    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set keyed [lmap inst [dict get $by_clock $clock] {list [clock_branch [$inst findITerm CLK]] [lindex [$inst getLocation] 0] $inst}]
+    set sorted [lmap item [lsort -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
     set size [expr {([llength $sorted] + $count - 1) / $count}]
     for {set part 0} {$part < $count} {incr part} {
       dict lappend members $clock [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
@@ -150,7 +169,11 @@ proc stitch_scan_chains {chains} {
   dict for {chain clock} $chains {
     set part [lindex [dict get $members $clock] 0]
     dict set members $clock [lrange [dict get $members $clock] 1 end]
-    set order [scan_order $part]
+    set branches {}
+    foreach inst $part {
+      dict lappend branches [clock_branch [$inst findITerm CLK]] $inst
+    }
+    set order [concat {*}[lmap {branch insts} $branches {scan_order $insts}]]
     # odb keeps bus bits with escaped brackets
     set input [$block findBTerm "scan_in\\\[$chain\\\]"]
     set previous [$input getNet]

@@ -22,7 +22,7 @@ proc clock_gates_on {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend gates $inst
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       lappend gates {*}[clock_gates_on [[$inst findITerm Y] getNet]]
     }
   }
@@ -40,7 +40,7 @@ proc clock_sinks {net limit} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         if {[[$inst findITerm Y] getNet] ne "NULL"} {
           lappend queue [[$inst findITerm Y] getNet]
         }
@@ -164,17 +164,19 @@ proc place_rf_gates {} {
   }
 }
 
+# odb keeps the brackets of bus names escaped, as get_pins wants them
 proc sta_pin {iterm} {
-  return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 proc clock_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# The trunk: the root gate's output runs east on the centre line to one buffer beside each regional gate, which
-# drives that gate and its enable register. Every other trunk load goes to the nearest buffer. The ungated clk_rf
-# registers get their own buffer, so that the root gate stays the first cell on the pin.
+# The trunk: the root gate's output runs east on the centre line through a buffer beside each regional gate and one
+# between F and T, each buffer driving the next. Each trunk load goes to the nearest buffer. A chain came out faster
+# than a star of the same buffers, because the root gate is a small cell. The ungated clk_rf registers get their
+# own buffer, so that the root gate stays the first cell on the pin.
 set rf_trunk_buffer BUFx12f_ASAP7_75t_L
 proc build_rf_trunk {} {
   global rf_trunk_buffer
@@ -195,6 +197,7 @@ proc build_rf_trunk {} {
   foreach region {A F T} {
     lappend taps $region [lindex [[dict get $gates $region] getLocation] 0]
   }
+  set taps [linsert $taps 4 FT [expr {([dict get $taps F] + [dict get $taps T]) / 2}]]
   set trunk [[$root findITerm GCLK] getNet]
   set assigned {}
   foreach iterm [clock_loads $trunk] {
@@ -204,12 +207,14 @@ proc build_rf_trunk {} {
   }
   set ungated_net [[lindex $ungated 0] getNet]
   set nets [list $trunk]
-  foreach {tap tap_x} $taps {
-    set loads [dict get $assigned $tap]
+  set downstream {}
+  foreach {tap_x tap} [lreverse $taps] {
+    set loads [concat [expr {[dict exists $assigned $tap] ? [dict get $assigned $tap] : {}}] $downstream]
     insert_buffer -buffer_cell $rf_trunk_buffer -net [$trunk getName] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
       -location [list [expr {double($tap_x) / $dbu}] [expr {double($root_y + $row_height) / $dbu}]] \
       -buffer_name rf_trunk_$tap -net_name rf_trunk_$tap
     set buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
+    set downstream [list [$buffer findITerm A]]
     lappend nets [[$buffer findITerm Y] getNet]
   }
   return [list $ungated_net $nets]
@@ -221,5 +226,46 @@ proc report_rf_trunk {} {
     set pin [sta_pin [$gate findITerm CLK]]
     puts [format "clock: gate %s %s clk_rf arrival %.1f to %.1f ps" $region [$gate getName] \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+
+# mean late arrival at up to limit register and macro clock pins below a net, in ps
+proc clock_latency {net limit} {
+  set times {}
+  foreach name [clock_sinks $net $limit] {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        lappend times [get_property [sta_pin $iterm] arrival_max_rise]
+      }
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+}
+
+# The ungated clk_rf registers have a short tree of their own, while the gated ones sit behind the trunk, so delay
+# cells go ahead of the short tree's buffer until the two means are within a delay cell. Scan paths between them
+# would otherwise need hold buffers by the thousand. HB4xp67 is barred from synthesis and repair with the *xp*
+# cells and is placed here by name.
+proc balance_rf_ungated {ungated_net} {
+  set gates [rf_gates]
+  set target 0.0
+  foreach region {A F T} {
+    set target [expr {$target + [clock_latency [[[dict get $gates $region] findITerm GCLK] getNet] 300] / 3}]
+  }
+  for {set count 0} {$count < 12} {incr count} {
+    set latency [clock_latency $ungated_net 300]
+    puts [format "clock: ungated clk_rf registers at %.1f ps, gated ones at %.1f ps" $latency $target]
+    if {$latency > $target - 40} {
+      break
+    }
+    # ahead of the buffer that drives the registers, so that each weak delay cell drives one input
+    set input [[net_driver $ungated_net] getInst]
+    set input [$input findITerm A]
+    lassign [[$input getInst] getLocation] x y
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [[$input getNet] getName] \
+      -load_pins [sta_pin $input] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name rf_ungated_delay -net_name rf_ungated_delayed
+    estimate_parasitics -placement
   }
 }
