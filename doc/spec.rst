@@ -553,7 +553,10 @@ Floorplan
 =========
 
 The die is a 3:2 rectangle sized from 54% starting utilization over the
-synthesized cell area and the 4,234 um2 of macros. Every macro has its signal
+synthesized cell area and the 4,234 um2 of macros. The first synthesis of
+the full design gives 61,743 cells and 7,980 um2 of cells (run r04), so the
+planned size is about 62,000 cells rather than 50,000, and the core is
+187.9 x 125.3 um inside a die of 194.4 x 129.6 um. Every macro has its signal
 pins on its west edge on M4 and its supplies as horizontal M4 stripes, so
 macros stand in R0, MY, MX or R180, where the M5 straps cross the stripes
 (DR-9), and face their pins toward the logic they serve.

@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+Each run is named by its number. Timing is at SS with the functional-mode SDC
+unless the row says otherwise; before the clock tree the clocks are ideal and
+hold is not repaired, so hold figures of those stages are left out. Area is the
+standard-cell area without macros.
+
+===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
+run   stage reached          cells        clk_rf    clk_rf    hold WNS overflow   DRC   area um2  record
+                                          WNS ps    TNS ps    ps
+===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
+r01   synthesis              60,503       n/a       n/a       n/a      n/a        n/a   8,228     r01-r02
+r02   global placement       61,805       -47.9     -310.8    n/a      n/a        n/a   9,052     r01-r02
+r03   clock tree             70,246       -0.2      -0.2      -197.7   n/a        n/a   n/a       r03
+r04   global placement       61,743 (1)   -62.7     -218.9    n/a      n/a        n/a   7,980 (1) r04
+===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
+
+(1) cells and area at synthesis.
+
+Records
+=======
+
+r01-r02, first synthesis and trial placement
+--------------------------------------------
+
+The first synthesis of the complete RTL gave 60,503 cells against the plan's
+50,000, with 10,481 flip-flops. The three FFT multipliers, the trace unit's
+power, level and CORDIC pipelines and the 256-bit record registers account for
+most of the difference, so the specification's planned size was corrected and
+nothing was cut. The trial placement at 54% starting utilization met the
+functional constraints on every clock but clk_rf:
+
+.. code-block:: text
+
+   group           setup WNS    setup TNS violators
+   clk_acq            326.56          0.0         0
+   clk_dig            583.02          0.0         0
+   clk_mem            124.65          0.0         0
+   clk_rf              -47.9       -310.8        23
+   pclk              3559.83          0.0         0
+
+The worst clk_rf path (-47.9 ps) is the alignment unit's 48-bit frame start
+increment, ``u_align.next_start[8]`` to ``u_align.next_advanced[47]``, which
+synthesis maps as a chain of 26 NAND and NOR gates. Its value is used only at
+the next frame opening, N cycles later, so the fix is in the RTL (a split
+increment with a registered carry) or in the adder mapping, not an exception.
+SLVT cells were 1.1% of the cells (``scripts/cell_share.tcl``).
+
+r03, first clock tree
+---------------------
+
+The clock tree stage on the r02 placement repaired clk_rf setup to -0.2 ps.
+Hold is repaired in the routing stage. ``scripts/clock_report.tcl`` at SS with
+placement parasitics gave:
+
+.. code-block:: text
+
+   clk_rf insertion at gate root                    78.8 ps  limit  120.0  pass
+   clk_rf insertion at gate A                      171.3 ps  limit  120.0  FAIL
+   clk_rf insertion at gate F                      198.4 ps  limit  120.0  FAIL
+   clk_rf insertion at gate T                      258.9 ps  limit  120.0  FAIL
+   clk_rf insertion at the latest leaf             509.5 ps  limit  350.0  FAIL
+   clk_rf skew                                     387.4 ps  limit   80.0  FAIL
+   clk_acq skew                                     16.4 ps  limit   80.0  pass
+   clk_dig skew                                      8.2 ps  limit   80.0  pass
+   clk_mem skew                                     98.5 ps  limit   80.0  FAIL
+   pclk skew                                        18.8 ps  limit   80.0  pass
+
+The regional gates hang far down the trunk, and the ungated clk_rf registers
+(enable registers and synchronizers beside the root) are clocked about 400 ps
+before the leaves. The flow was changed afterwards to build and time the trunk
+ahead of the trees and to delay the ungated registers to the gated mean; that
+version has not been measured yet.
+
+The same report on a database without a clock tree (the r02 placement) failed
+every insertion and skew item, which shows that the script fails on a bad
+input.
+
+r04, synthesis with the trigger fix and placement
+-------------------------------------------------
+
+After the alignment unit stopped passing the trigger decision of a frame cut
+off by a stop, synthesis gave 61,743 cells and the core became 187.9 x
+125.3 um (die 194.4 x 129.6 um). Placement reached -62.7 ps on clk_rf, again on
+the frame start increment (``u_align.next_start[7]`` to
+``u_align.next_advanced[47]``), so this path is the first RTL change for the
+next run. The early sign-off (``signoff run --early``) on this placed database
+passed lock, placement (taps), sdc, constrained and exceptions after the idle
+ports of each mode were given budgets in ``signoff/penpont_mkr.toml``; before
+that change it failed ``sdc`` on the scan ports in ``func`` and the functional
+ports in ``shift``, whose budgets the specification's limits give in the other
+mode only.

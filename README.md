@@ -1,0 +1,104 @@
+# Penpont-MKR
+
+Penpont-MKR is the time-correlated spectrum marker engine of a mixed-domain
+oscilloscope's acquisition ASIC. It cuts the RF down-converter's I/Q stream
+into 256-sample frames with 50% overlap, windows them, runs a streaming
+radix-2^2 FFT, finds the peak and four user markers of every frame with their
+level and phase, places analog and digital trigger events at their sample in
+the frame, raises an RF trigger on a marker threshold and keeps a 256-frame
+history of 256-bit records that is read over AXI4-Stream. It is one flat block,
+`penpont_mkr`, in ASAP7 at 1.0625 GHz (SS 0.63 V 100 C), with 11 SRAM macros.
+
+![Placed layout](doc/images/penpont_mkr_place.png)
+
+Placed layout at the trial placement (run r04 in [runs](runs/README.rst)):
+overlap buffer and window table on the west edge, delay lines on the south
+edge, twiddle tables on the north edge, record banks in two pairs on the east
+edge, M5 to M7 power straps.
+
+**Status: not signed off.** The design is complete at full size, its bench
+passes, and it has been taken through synthesis, floorplan, power grid, scan
+insertion and placement, which CI repeats on every landing. The clock tree and
+routing stages exist and were run, but no routed database has yet passed
+`signoff`. The figures below come from commit `a583bb8` and later commits of
+the same RTL, by the runs named in the table.
+
+## Targets and results
+
+| target | limit | result | run |
+|---|---|---|---|
+| frame period, sustained run | 256 clk_rf cycles | 256.1 | bench `workload` (signoff bench check) |
+| RF trigger latency | N + 44 = 300 cycles | 295, the same for every frame | bench `workload` |
+| bench runs | all pass | 11 of 11 | signoff `--only design,bench` |
+| line and branch coverage | 90% | passes | signoff `--only coverage` |
+| mutants, all modules | 26 of 30 | 27 of 30 | signoff `--only mutants` |
+| mutants, control logic | 14 of 20 | 19 of 20 | signoff `--only mutants` |
+| cells at synthesis | about 50,000 planned | 61,743 (plan corrected) | r04 synthesis |
+| starting utilization | 54% | 54%, core 187.9 x 125.3 um | r04 floorplan |
+| clk_rf setup WNS at placement, SS | -47 ps (trial) | -62.7 ps | r04 placement |
+| clk_rf setup WNS after the clock tree, SS | 0 | -0.2 ps | r03 clock tree |
+| clk_rf insertion at regional gates | 120 ps | 171 to 259 ps | r03, `scripts/clock_report.tcl` |
+| clk_rf insertion at leaves | 350 ps | 510 ps | r03, `scripts/clock_report.tcl` |
+| skew per domain | 80 ps | 8 to 16 ps (acq, dig, pclk), 99 (mem), 387 (rf) | r03 |
+| SLVT share | 35% of cells | 1.1% | r02, `scripts/cell_share.tcl` |
+| idle to full standard-cell power | 15% | not measured yet | |
+| static IR drop | 3% per rail | not measured yet | |
+| setup and hold, both modes, SS and FF, routed | no violation | not routed yet | |
+| DRC, LVS, antennas | clean | not routed yet | |
+
+## Open items
+
+- No routed database and no complete `signoff run`. Routing and the full
+  sign-off are the next work.
+- The clk_rf trunk misses its insertion budgets (regional gates at 171 to
+  259 ps against 120, leaves at 510 ps against 350), and skew in clk_rf and
+  clk_mem exceeds 80 ps, in the clock tree runs so far.
+- The worst placed clk_rf path is the 48-bit frame start increment in the
+  alignment unit, which synthesis maps as a ripple chain (run r04).
+- The idle-to-full power ratio needs the routed netlist; the script that
+  measures it is not written yet.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `penpont_mkr.sv` is the top |
+| `models/macros/` | behavioural models of the kit's memory macros, with the LEF's pins |
+| `model/` | bit-exact reference model in Python and its self-check |
+| `tb/` | top-level testbench, unit benches, reset and scan shift benches |
+| `tests/` | case generators and the generated cases in `tests/cases/` |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | the Tcl flow: stage scripts in `flow/lib/`, block files in `flow/penpont_mkr/` |
+| `scripts/` | the project's own checks (floorplan, clock report, cell share, reset and scan simulations) |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface manual, unit interfaces, design review |
+| `runs/` | table of runs and records of the runs that decided something |
+
+## Tools
+
+The machine's `signoff` command is the project's sign-off and is required.
+The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator,
+Icarus Verilog, Python 3 and GNU make, and reads the ASAP7 platform in place
+from `$FLOW_HOME/platforms/asap7`.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model check, the FFT and trace unit benches, the four-state reset
+simulation, `signoff run signoff/penpont_mkr.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+the floorplan check, `signoff run --early` on the placed database and the SLVT
+share, and ends with a line `N passed, M failed`.
+
+| command | what it does |
+|---|---|
+| `make synth`, `make floorplan`, `make place` | flow stages, each rerun only when its inputs change |
+| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, final database with GDS, LEF and Liberty views |
+| `bash scripts/scan_shift.sh DATABASE` | scan shift through every chain of a placed or routed database |
+| `openroad -exit scripts/clock_report.tcl` | insertion and skew, with `DB`, `CORNER` and `SPEF` set |
+| `signoff run signoff/penpont_mkr.toml` | the full sign-off |
+
+`build/` is a working folder and is not part of the repository.
