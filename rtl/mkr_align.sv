@@ -52,6 +52,8 @@ module mkr_align #(
   logic [15:0] last_tag;
   logic [47:0] next_start;
   logic [47:0] next_advanced;
+  logic [47:0] advance_split;
+  logic        advance_carry;
   logic [47:0] close_start;
   logic [47:0] close_advanced;
   logic [3:0]  slot_open;
@@ -182,8 +184,12 @@ module mkr_align #(
   // first sample of frame last_tag - 3, the next one to close
   // The starts step by N/2 from sums registered a cycle earlier. These are current because
   // frames open N cycles apart and the drain closes a frame only every other cycle.
+  // next_start changes only when a frame opens, N cycles before next_advanced is used, so its
+  // 48-bit sum takes two cycles with the carry between the halves registered
   always_ff @(posedge clk) begin
-    next_advanced <= next_start + HOP;
+    {advance_carry, advance_split[27:0]} <= {1'b0, next_start[27:0]} + 29'(HOP);
+    advance_split[47:28] <= next_start[47:28];
+    next_advanced <= {advance_split[47:28] + 20'(advance_carry), advance_split[27:0]};
     close_advanced <= close_start + HOP;
     if (frame_open && !running) begin
       close_start <= stream_start - 3 * HOP;
