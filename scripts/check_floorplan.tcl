@@ -1,3 +1,12 @@
+# a bus bit of a port, by its plain or escaped name
+proc scan_port {block name bit} {
+  set bterm [$block findBTerm "$name\[$bit\]"]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm "$name\\\[$bit\\\]"]
+  }
+  return $bterm
+}
+
 source flow/lib/libs.tcl
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/scan.tcl
@@ -26,7 +35,7 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# utilization at the floorplan, within 1.5 points of the target (the core height is rounded up to whole row groups)
+# utilization at the floorplan, within 1.5 points of the target (the core height is rounded to whole groups of 8 rows)
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -223,8 +232,8 @@ set excluded [scan_excluded]
 set chained {}
 set chain_count 0
 dict for {chain clock} $scan_chains {
-  set input [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set output [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set input [scan_port $block scan_in $chain]
+  set output [scan_port $block scan_out $chain]
   if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
     result chain_$chain 0 "no scan ports"
     continue

@@ -27,7 +27,7 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_target * $core_aspect)}]
-set core_height [expr {ceil($core_height / $row_height / 8) * 8 * $row_height}]
+set core_height [expr {round($core_height / $row_height / 8) * 8 * $row_height}]
 set core_width [expr {$core_height / $core_aspect}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 

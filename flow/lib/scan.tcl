@@ -1,3 +1,12 @@
+# a bus bit of a port, by its plain or escaped name
+proc scan_port {block name bit} {
+  set bterm [$block findBTerm "$name\[$bit\]"]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm "$name\\\[$bit\\\]"]
+  }
+  return $bterm
+}
+
 proc scan_excluded {} {
   global out
   set names {}
@@ -174,8 +183,7 @@ proc stitch_scan_chains {chains} {
       dict lappend branches [clock_branch [$inst findITerm CLK]] $inst
     }
     set order [concat {*}[lmap {branch insts} $branches {scan_order $insts}]]
-    # odb keeps bus bits with escaped brackets
-    set input [$block findBTerm "scan_in\\\[$chain\\\]"]
+    set input [scan_port $block scan_in $chain]
     set previous [$input getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block [$input getName]]
@@ -185,7 +193,7 @@ proc stitch_scan_chains {chains} {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    set port [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set port [scan_port $block scan_out $chain]
     set old [$port getNet]
     $port disconnect
     $port connect $previous

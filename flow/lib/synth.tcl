@@ -53,7 +53,8 @@ foreach lib $libs {
 abc -script $abc_script {*}$liberty_args {*}$dont_use -D $clock_period_ps
 
 # clean up
-splitnets -ports
+# ports stay buses, so that the netlist keeps the RTL's ports for gate-level simulation and equivalence
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_[lindex $vt_flavours 0] H -locell TIELOx1_ASAP7_75t_[lindex $vt_flavours 0] L
 insbuf -buf BUFx2_ASAP7_75t_[lindex $vt_flavours 0] A Y
