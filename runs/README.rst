@@ -15,6 +15,7 @@ r01   synthesis              60,503       n/a       n/a       n/a      n/a      
 r02   global placement       61,805       -47.9     -310.8    n/a      n/a        n/a   9,052     r01-r02
 r03   clock tree             70,246       -0.2      -0.2      -197.7   n/a        n/a   n/a       r03
 r04   global placement       61,743 (1)   -62.7     -218.9    n/a      n/a        n/a   7,980 (1) r04
+r05   global placement       61,890 (1)   -11.4     -90.7     n/a      n/a        n/a   7,998 (1) r05
 ===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
 
 (1) cells and area at synthesis.
@@ -92,3 +93,39 @@ ports of each mode were given budgets in ``signoff/penpont_mkr.toml``; before
 that change it failed ``sdc`` on the scan ports in ``func`` and the functional
 ports in ``shift``, whose budgets the specification's limits give in the other
 mode only.
+
+r05, split frame start sum and bus ports
+----------------------------------------
+
+The frame start sum of the alignment unit now takes two cycles with a
+registered carry between its halves. Its value is used only at the next frame
+opening, N cycles after the frame start changes, so this is a pipeline of the
+RTL and no timing exception. Synthesis also stopped splitting the ports into
+single bits. Signoff's gate-level simulation had refused the split netlist:
+
+.. code-block:: text
+
+   error synth/build: the synth netlist lacks the RTL's ports rf_iq_data, rf_trig_marker, acq_evt_time, dig_evt_time, rec_tdata and 5 more
+
+Synthesis gave 61,890 cells. The core is 184.7 x 123.1 um (die 191.2 x
+127.4 um), and global placement reports 56.3% utilization. Placed timing at SS:
+
+.. code-block:: text
+
+   func     group           setup WNS    setup TNS violators
+            clk_acq            281.39          0.0         0
+            clk_dig            597.27          0.0         0
+            clk_mem            129.22          0.0         0
+            clk_rf             -11.36        -90.7        20
+            pclk              3551.22          0.0         0
+   shift    clk_rf             4437.3          0.0         0
+            (every other clock and group met)
+
+The worst clk_rf path is now the trace unit's CORDIC step, from
+``u_trace.u_cordic.step[10]`` to ``u_trace.u_cordic.y[24]`` (-11.4 ps, 29
+cells), the one-hot shift select ahead of the 27-bit add. The floorplan check
+passed 23 of 23 items, SLVT cells were 1.1% and utilization after placement
+repair 59.0% (``scripts/cell_share.tcl``). ``scripts/scan_shift.sh`` traced
+eight chains on this database (2,163 registers in each clk_rf chain, 616 in
+clk_mem, 436 in clk_acq and in clk_dig, 321 in pclk) and shifted 7,436 bits
+through them with no mismatch in Icarus.

@@ -11,7 +11,7 @@ history of 256-bit records that is read over AXI4-Stream. It is one flat block,
 
 ![Placed layout](doc/images/penpont_mkr_place.png)
 
-Placed layout at the trial placement (run r04 in [runs](runs/README.rst)):
+Placed layout of run r05 (see [runs](runs/README.rst)):
 overlap buffer and window table on the west edge, delay lines on the south
 edge, twiddle tables on the north edge, record banks in two pairs on the east
 edge, M5 to M7 power straps.
@@ -21,7 +21,7 @@ passes, and it has been taken through synthesis, floorplan, power grid, scan
 insertion and placement, which CI repeats on every landing. The clock tree and
 routing stages exist and were run, but no routed database has yet passed
 `signoff`. The figures below come from commit `a583bb8` and later commits of
-the same RTL, by the runs named in the table.
+the same RTL up to `484c5b8`, by the runs named in the table.
 
 ## Targets and results
 
@@ -33,14 +33,17 @@ the same RTL, by the runs named in the table.
 | line and branch coverage | 90% | passes | signoff `--only coverage` |
 | mutants, all modules | 26 of 30 | 27 of 30 | signoff `--only mutants` |
 | mutants, control logic | 14 of 20 | 19 of 20 | signoff `--only mutants` |
-| cells at synthesis | about 50,000 planned | 61,743 (plan corrected) | r04 synthesis |
-| starting utilization | 54% | 54%, core 187.9 x 125.3 um | r04 floorplan |
-| clk_rf setup WNS at placement, SS | -47 ps (trial) | -62.7 ps | r04 placement |
+| cells at synthesis | about 50,000 planned | 61,890 (plan corrected to about 62,000) | r05 synthesis |
+| starting utilization | 54% | 54%, core 184.7 x 123.1 um, die 191.2 x 127.4 um (3:2) | r05 floorplan |
+| clk_rf setup WNS at placement, SS, func | -47 ps (trial) | -11.4 ps | r05 placement |
+| setup WNS at placement, SS, shift | -47 ps (trial) | met on every clock | r05 placement |
+| floorplan and scan targets | all | 23 of 23 | r05, `scripts/check_floorplan.tcl` |
+| scan shift through every chain | no mismatch | 8 of 8 chains, placed netlist | r05, `scripts/scan_shift.sh` |
 | clk_rf setup WNS after the clock tree, SS | 0 | -0.2 ps | r03 clock tree |
 | clk_rf insertion at regional gates | 120 ps | 171 to 259 ps | r03, `scripts/clock_report.tcl` |
 | clk_rf insertion at leaves | 350 ps | 510 ps | r03, `scripts/clock_report.tcl` |
 | skew per domain | 80 ps | 8 to 16 ps (acq, dig, pclk), 99 (mem), 387 (rf) | r03 |
-| SLVT share | 35% of cells | 1.1% | r02, `scripts/cell_share.tcl` |
+| SLVT share | 35% of cells | 1.1% | r05, `scripts/cell_share.tcl` |
 | idle to full standard-cell power | 15% | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
 | setup and hold, both modes, SS and FF, routed | no violation | not routed yet | |
@@ -53,8 +56,8 @@ the same RTL, by the runs named in the table.
 - The clk_rf trunk misses its insertion budgets (regional gates at 171 to
   259 ps against 120, leaves at 510 ps against 350), and skew in clk_rf and
   clk_mem exceeds 80 ps, in the clock tree runs so far.
-- The worst placed clk_rf path is the 48-bit frame start increment in the
-  alignment unit, which synthesis maps as a ripple chain (run r04).
+- The worst placed clk_rf path is the CORDIC iteration of the trace unit
+  (-11.4 ps in run r05).
 - The idle-to-full power ratio needs the routed netlist; the script that
   measures it is not written yet.
 
