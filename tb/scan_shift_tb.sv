@@ -12,6 +12,8 @@ module scan_shift_tb;
   logic chain_inverted [CHAINS];
   logic [LONGEST-1:0] sent [CHAINS];
   int errors = 0;
+  int chain_errors [CHAINS];
+  int failed_chains = 0;
   int checked = 0;
   int cycles;
   logic [31:0] lfsr = 32'h1d872b41;
@@ -62,8 +64,9 @@ module scan_shift_tb;
     `include "chains.svh"
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (chain_length[chain] + 64 > cycles) begin
-        cycles = chain_length[chain] + 64;
+      chain_errors[chain] = 0;
+      if (chain_length[chain] + 512 > cycles) begin
+        cycles = chain_length[chain] + 512;
       end
     end
 
@@ -82,6 +85,7 @@ module scan_shift_tb;
           checked++;
           if (scan_out[chain] !== (sent[chain][(cycle - chain_length[chain]) % LONGEST] ^ chain_inverted[chain])) begin
             errors++;
+            chain_errors[chain]++;
             if (errors <= 10) begin
               $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain],
                        sent[chain][(cycle - chain_length[chain]) % LONGEST] ^ chain_inverted[chain]);
@@ -92,7 +96,13 @@ module scan_shift_tb;
     end
 
     $display("scan shift: %0d bits compared over %0d cycles, %0d mismatches", checked, cycles, errors);
-    $display("%0d passed, %0d failed", errors == 0 ? CHAINS : 0, errors == 0 ? 0 : CHAINS);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %0d: %0d registers, %0d mismatches", chain, chain_length[chain], chain_errors[chain]);
+      if (chain_errors[chain] != 0) begin
+        failed_chains++;
+      end
+    end
+    $display("%0d passed, %0d failed", CHAINS - failed_chains, failed_chains);
     $finish;
   end
 
