@@ -39,10 +39,10 @@ the same RTL up to `484c5b8`, by the runs named in the table.
 | setup WNS at placement, SS, shift | -47 ps (trial) | met on every clock | r05 placement |
 | floorplan and scan targets | all | 23 of 23 | r05, `scripts/check_floorplan.tcl` |
 | scan shift through every chain | no mismatch | 8 of 8 chains, placed netlist | r05, `scripts/scan_shift.sh` |
-| clk_rf setup WNS after the clock tree, SS | 0 | -0.2 ps | r03 clock tree |
-| clk_rf insertion at regional gates | 120 ps | 171 to 259 ps | r03, `scripts/clock_report.tcl` |
-| clk_rf insertion at leaves | 350 ps | 510 ps | r03, `scripts/clock_report.tcl` |
-| skew per domain | 80 ps | 8 to 16 ps (acq, dig, pclk), 99 (mem), 387 (rf) | r03 |
+| clk_rf setup WNS after the clock tree, SS | 0 | -13.2 ps (hold +9.3 ps at SS and FF) | r06 clock tree |
+| clk_rf insertion at regional gates | 120 ps | root 42, A 121, F 148, T 208 ps | r06, `scripts/clock_report.tcl` |
+| clk_rf insertion at leaves | 350 ps | 463 ps | r06, `scripts/clock_report.tcl` |
+| skew per domain | 80 ps | 13 (acq), 13 (dig), 27 (pclk), 74 (mem), 342 (rf) | r06 |
 | SLVT share | 35% of cells | 1.1% | r05, `scripts/cell_share.tcl` |
 | idle to full standard-cell power | 15% | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
@@ -53,13 +53,14 @@ the same RTL up to `484c5b8`, by the runs named in the table.
 
 - No routed database and no complete `signoff run`. Routing and the full
   sign-off are the next work.
-- The clk_rf trunk misses its insertion budgets (regional gates at 171 to
-  259 ps against 120, leaves at 510 ps against 350), and skew in clk_rf and
-  clk_mem exceeds 80 ps, in the clock tree runs so far.
+- The clk_rf trunk misses its insertion budgets (gates A, F and T at 121,
+  148 and 208 ps against 120, leaves at 463 ps against 350) and clk_rf skew
+  is 342 ps against 80 (run r06). These stand in `signoff/pending`.
 - The worst placed clk_rf path is the CORDIC iteration of the trace unit
   (-11.4 ps in run r05).
 - The idle-to-full power ratio needs the routed netlist; the script that
   measures it is not written yet.
+- The scan shift simulation has run on the placed netlist only.
 
 ## Layout of the repository
 
