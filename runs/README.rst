@@ -17,6 +17,7 @@ r03   clock tree             70,246       -0.2      -0.2      -197.7   n/a      
 r04   global placement       61,743 (1)   -62.7     -218.9    n/a      n/a        n/a   7,980 (1) r04
 r05   global placement       61,890 (1)   -11.4     -90.7     n/a      n/a        n/a   7,998 (1) r05
 r06   clock tree             61,890 (1)   -13.2     -17.7     9.3      n/a        n/a   n/a       r06
+r07   global route, repair   70,572       -0.001    n/a       10.0     not read   n/a   n/a       r07
 ===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
 
 (1) cells and area at synthesis.
@@ -170,3 +171,23 @@ registers (the ungated enable registers and synchronizers near the root) arrive
 at about 120 ps, so the domain's skew stays far above 80 ps. The next changes
 are a stronger trunk (wider buffers on M6 and M7 at fixed places) and a
 shallower tree below gate T.
+
+r07, global route and repair
+----------------------------
+
+Global routing of r06 on M2 to M7, with parasitics estimated from the global
+routes, found clk_rf at -70.2 ps (worst endpoint ``sample_count[37]``, the
+input unit's 48-bit sample counter). Setup repair brought the worst endpoint
+to -0.001 ps with 169 resized instances (149 of them Vt swaps) and 66 buffers,
+and hold repair inserted 149 buffers for +10.0 ps:
+
+.. code-block:: text
+
+   final |  2 | 169 | 66 | 0 | 0 | +0.0% | -0.001 | -10330.8 | 0.0 | 0 | u_trace.u_cordic.x\[19\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 149 hold buffers.
+   final |  0 | 149 |  0 | +0.1% | 10.008 | 0.000 | u_fft.u_delay4.taps[1][249]$_DFF_P_/SI
+
+The congestion figures of this global route were not read: the stage's log
+does not hold them. Detailed routing of the 70,572 cells started after this
+and had not finished when this record was written, so no DRC count, extracted
+timing or sign-off result exists for it.
