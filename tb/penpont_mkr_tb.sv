@@ -525,6 +525,8 @@ module penpont_mkr_tb;
   // record stream
   logic [255:0] rx_queue [$];
   realtime rx_time [$];
+  realtime rx_offered = 0;
+  bit rx_offer_seen = 1'b0;
   ready_mode_t ready_mode = READY_HIGH;
   int ready_beats = 0;
   int rx_beats = 0;
@@ -542,6 +544,12 @@ module penpont_mkr_tb;
     if (!rst_mem_n) begin
       rx_pending = 1'b0;
       rx_beats = 0;
+      rx_offer_seen = 1'b0;
+    end
+    // a record's time is when its first beat is offered, so that rec_tready does not move it
+    if (rx_beats == 0 && !rx_offer_seen && rec_tvalid === 1'b1) begin
+      rx_offered = $realtime;
+      rx_offer_seen = 1'b1;
     end
     if (rx_pending) begin
       rx_assembly[64 * rx_beats +: 64] = rx_pending_data;
@@ -550,7 +558,8 @@ module penpont_mkr_tb;
       if (ready_mode == READY_BEATS && ready_beats > 0) ready_beats--;
       if (rx_beats == 4) begin
         rx_queue.push_back(rx_assembly);
-        rx_time.push_back($realtime);
+        rx_time.push_back(rx_offered);
+        rx_offer_seen = 1'b0;
         rx_beats = 0;
       end
       rx_pending = 1'b0;
