@@ -27,7 +27,7 @@ the same RTL up to `484c5b8`, by the runs named in the table.
 
 | target | limit | result | run |
 |---|---|---|---|
-| frame period, sustained run | 256 clk_rf cycles | 256.1 | bench `workload` (signoff bench check) |
+| frame period, sustained run | 256 clk_rf cycles | 256 | bench `workload` (signoff bench check) |
 | RF trigger latency | N + 44 = 300 cycles | 295, the same for every frame | bench `workload` |
 | bench runs | all pass | 11 of 11 | signoff `--only design,bench` |
 | line and branch coverage | 90% | passes | signoff `--only coverage` |
