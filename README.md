@@ -18,10 +18,11 @@ edge, M5 to M7 power straps.
 
 **Status: not signed off.** The design is complete at full size, its bench
 passes, and it has been taken through synthesis, floorplan, power grid, scan
-insertion and placement, which CI repeats on every landing. The clock tree and
-routing stages exist and were run, but no routed database has yet passed
-`signoff`. The figures below come from commit `a583bb8` and later commits of
-the same RTL up to `484c5b8`, by the runs named in the table.
+insertion and placement, which CI repeats on every landing, then through the
+clock tree and global routing with timing repair (runs r06 and r07). Detailed
+routing has not completed, so there is no routed database, GDS or `signoff`
+result yet. The figures below come from the RTL of commit `484c5b8` (runs r05
+to r07) and the bench of the latest commit, by the runs named in the table.
 
 ## Targets and results
 
@@ -51,8 +52,8 @@ the same RTL up to `484c5b8`, by the runs named in the table.
 
 ## Open items
 
-- No routed database and no complete `signoff run`. Routing and the full
-  sign-off are the next work.
+- No routed database and no complete `signoff run`. Detailed routing and the
+  full sign-off are the next work.
 - The clk_rf trunk misses its insertion budgets (gates A, F and T at 121,
   148 and 208 ps against 120, leaves at 463 ps against 350) and clk_rf skew
   is 342 ps against 80 (run r06). These stand in `signoff/pending`.
