@@ -7,10 +7,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 50 -congestion_report_file $out/5_route_congestion.rpt
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 # the kit has no antenna rules, so this only confirms it
