@@ -132,8 +132,8 @@ eight chains on this database (2,183 registers in each clk_rf chain, 615 in
 clk_mem, 436 in clk_acq and in clk_dig, 321 in pclk) and shifted 11,020 bits
 through them with no mismatch in Icarus (8 passed, 0 failed). With the
 expected inversion of chain 3 flipped in its include file, the same netlist
-gave 64 mismatches in that chain before the comparison window was widened, so
-the check fails on a bad input.
+gave 512 mismatches in chain 3 and ``7 passed, 1 failed``, so the check fails
+on a bad input.
 
 r06, clock tree with the trunk built first
 ------------------------------------------
