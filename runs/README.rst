@@ -188,6 +188,10 @@ and hold repair inserted 149 buffers for +10.0 ps:
    final |  0 | 149 |  0 | +0.1% | 10.008 | 0.000 | u_fft.u_delay4.taps[1][249]$_DFF_P_/SI
 
 The congestion figures of this global route were not read: the stage's log
-does not hold them. Detailed routing of the 70,572 cells started after this
-and had not finished when this record was written, so no DRC count, extracted
-timing or sign-off result exists for it.
+does not hold them. Detailed routing of the 70,572 cells started after this.
+After 35 minutes at 8 threads its log still ended at the router's pin access
+step (``[INFO DRT-0179] Init gr pin query.``), as an earlier trial route of the
+r03 tree had, so no DRC count, extracted timing or sign-off result exists. The
+cause has not been found; the nets that the router flagged as large
+(``_057524_`` with 284 pins and three nets of 102 to 129 pins) are the first
+things to look at.

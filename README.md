@@ -52,8 +52,9 @@ to r07) and the bench of the latest commit, by the runs named in the table.
 
 ## Open items
 
-- No routed database and no complete `signoff run`. Detailed routing and the
-  full sign-off are the next work.
+- No routed database and no complete `signoff run`. Detailed routing of run
+  r07 did not get past the router's pin access step in 35 minutes; finding
+  why, then the full sign-off, are the next work.
 - The clk_rf trunk misses its insertion budgets (gates A, F and T at 121,
   148 and 208 ps against 120, leaves at 463 ps against 350) and clk_rf skew
   is 342 ps against 80 (run r06). These stand in `signoff/pending`.
