@@ -32,7 +32,7 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(T
 stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all ci synth floorplan place cts route final views check-floorplan reports FORCE
+.PHONY: all ci synth floorplan place cts route final views check-floorplan FORCE
 all: views
 
 synth: $(BUILD)/1_synth.v
