@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }

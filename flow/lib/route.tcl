@@ -19,8 +19,7 @@ check_antennas
 # detailed route
 detailed_route \
   -output_drc $out/5_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 0
+  -droute_end_iter 64
 
 # fill
 set fillers {}
