@@ -70,6 +70,10 @@ foreach {iterm net} $macro_clocks {
     }
   }
   $iterm connect [expr {$best eq "" ? $net : [lindex $best 1]}]
+  # a buffer of its own keeps the macro's 25 fF clock pin off the leaf's registers
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $iterm] -location [list [expr {$pin_x / 1000.0 - 2}] [expr {$pin_y / 1000.0}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock
 }
 
 set_propagated_clock [all_clocks]

@@ -3,6 +3,10 @@ load_stage $out/2_floorplan.odb
 
 global_placement -density $place_density -timing_driven -routability_driven
 
+# synthesis leaves one tie cell for each constant; every load gets its own beside it, so that no tie net spans the die
+repair_tie_fanout TIEHIx1_ASAP7_75t_[lindex $vt_flavours 0]/H
+repair_tie_fanout TIELOx1_ASAP7_75t_[lindex $vt_flavours 0]/L
+
 source flow/lib/scan.tcl
 stitch_scan_chains $scan_chains
 
