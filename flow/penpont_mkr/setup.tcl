@@ -47,7 +47,7 @@ set scan_chains {
 # placement
 set place_density 0.62
 set setup_margin 0.0
-set hold_margin 20.0
+set hold_margin 10.0
 
 # routing
 set min_routing_layer M2
