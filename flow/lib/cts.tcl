@@ -69,8 +69,14 @@ foreach {iterm net} $macro_clocks {
       }
     }
   }
-  $iterm connect [expr {$best eq "" ? $net : [lindex $best 1]}]
-  # a buffer of its own keeps the macro's 25 fF clock pin off the leaf's registers
+  # one level above the leaf and behind a buffer of its own, so that the macro's 25 fF clock pin stays off the
+  # leaf's registers and its clock still arrives with theirs
+  set leaf [expr {$best eq "" ? $net : [lindex $best 1]}]
+  set driver [[net_driver $leaf] getInst]
+  if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    set leaf [[$driver findITerm A] getNet]
+  }
+  $iterm connect $leaf
   lassign [$iterm getAvgXY] found pin_x pin_y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $iterm] -location [list [expr {$pin_x / 1000.0 - 2}] [expr {$pin_y / 1000.0}]] \
     -buffer_name macro_clock_buffer -net_name macro_clock
