@@ -49,7 +49,7 @@ reason = "scan chains are stitched after placement; test_mode only opens the clo
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # The specification budgets the scan ports in the shift mode and the functional ports in the functional mode
 # only. The other mode holds them idle; the SDC gives them half of their clock's period, and these entries
