@@ -18,9 +18,10 @@ r04   global placement       61,743 (1)   -62.7     -218.9    n/a      n/a      
 r05   global placement       61,890 (1)   -11.4     -90.7     n/a      n/a        n/a   7,998 (1) r05
 r06   clock tree             61,890 (1)   -13.2     -17.7     9.3      n/a        n/a   n/a       r06
 r07   global route, repair   70,572       -0.001    n/a       10.0     not read   n/a   n/a       r07
+r08   detailed route, final  70,572       +22.2 (2) n/a       0.95 (2) n/a        0     n/a       r08
 ===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
 
-(1) cells and area at synthesis.
+(1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
 
 Records
 =======
@@ -188,10 +189,41 @@ and hold repair inserted 149 buffers for +10.0 ps:
    final |  0 | 149 |  0 | +0.1% | 10.008 | 0.000 | u_fft.u_delay4.taps[1][249]$_DFF_P_/SI
 
 The congestion figures of this global route were not read: the stage's log
-does not hold them. Detailed routing of the 70,572 cells started after this.
-After 35 minutes at 8 threads its log still ended at the router's pin access
-step (``[INFO DRT-0179] Init gr pin query.``), as an earlier trial route of the
-r03 tree had, so no DRC count, extracted timing or sign-off result exists. The
-cause has not been found; the nets that the router flagged as large
-(``_057524_`` with 284 pins and three nets of 102 to 129 pins) are the first
-things to look at.
+does not hold them. Detailed routing of the 70,572 cells followed and took about 65 minutes at 8
+threads (23 GB peak). Its log then showed no iterations, which made it look
+stalled at the pin access step; the flow now logs them. The result is run r08.
+
+r08, detailed route, final database and GDS
+-------------------------------------------
+
+The routed r07 database was finished (fill, final database, GDS by KLayout
+with the platform's layer map, timing views). The flow's own reports with
+extracted parasitics met both modes, with clk_rf setup at +22.2 ps and hold at
++0.95 ps. ``signoff run --only routing`` on ``6_final.odb`` found no marker:
+
+.. code-block:: text
+
+   router_violations 0
+   wire_length_um 335209.696
+   vias 657021
+
+A sign-off run of the timing and layout groups on an earlier write of the
+same routed block passed placement, grid, macros, corners and parasitics, and
+found these misses, whose report was replaced by later runs:
+
+* routing, 21,000 minimum-area and corner markers, because the final database
+  was written after extraction, which drops the router's patches; the flow
+  now writes it first, and the routing check above is clean;
+* slew at 50 tie-cell pins up to 3.6 ns, because one tie cell fed every
+  constant across the die; the flow now gives each constant load its own tie
+  cell, which has not been through routing yet;
+* hold at FF missed by 3.3 ps at one endpoint (``scan_in[4]`` to
+  ``u_regs.mem_answer[9]/SI``);
+* port skew on clk_rf of 60 ps against the 47 ps allowed;
+* clock slew at TT of 108 ps against 60 ps on 65 pins.
+
+Power and IR did not run, because ``power.workload`` named no bench run; it
+now names ``test=workload,seed=1``. DRC, LVS, equivalence, crossings and
+gate-level simulation of the routed netlist were not run. The routed block is
+of the RTL of commit ``484c5b8``; the tie-cell and macro clock changes of the
+flow came after it and have not been routed.

@@ -17,12 +17,12 @@ edge, twiddle tables on the north edge, record banks in two pairs on the east
 edge, M5 to M7 power straps.
 
 **Status: not signed off.** The design is complete at full size, its bench
-passes, and it has been taken through synthesis, floorplan, power grid, scan
-insertion and placement, which CI repeats on every landing, then through the
-clock tree and global routing with timing repair (runs r06 and r07). Detailed
-routing has not completed, so there is no routed database, GDS or `signoff`
-result yet. The figures below come from the RTL of commit `484c5b8` (runs r05
-to r07) and the bench of the latest commit, by the runs named in the table.
+passes, and CI repeats synthesis, floorplan, power grid, scan insertion and
+placement on every landing. The block has been routed once to a final
+database and GDS (run r08, RTL of commit `484c5b8`), with no router marker,
+but no complete `signoff run` has been made, and the sign-off timing checks
+that were run on it found misses (see below). The figures come from the runs
+named in the table.
 
 ## Targets and results
 
@@ -47,21 +47,26 @@ to r07) and the bench of the latest commit, by the runs named in the table.
 | SLVT share | 35% of cells | 1.1% | r05, `scripts/cell_share.tcl` |
 | idle to full standard-cell power | 15% | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
-| setup and hold, both modes, SS and FF, routed | no violation | not routed yet | |
-| DRC, LVS, antennas | clean | not routed yet | |
+| setup and hold, both modes, SS and FF, routed | no violation | flow report +22.2 ps setup, +0.95 ps hold; sign-off saw one 3.3 ps hold miss at FF | r08 |
+| routing markers | 0 | 0 | r08, `signoff --only routing` |
+| port skew on clk_rf | 47 ps | 60 ps | r08, sign-off timing |
+| clock slew at TT | 60 ps | 108 ps on 65 pins | r08, sign-off timing |
+| DRC, LVS | clean | not run | |
 
 ## Open items
 
-- No routed database and no complete `signoff run`. Detailed routing of run
-  r07 did not get past the router's pin access step in 35 minutes; finding
-  why, then the full sign-off, are the next work.
+- No complete `signoff run`: DRC, LVS, equivalence, crossings, gate-level
+  simulation, power and IR have not been run on the routed block.
+- Sign-off timing on the routed block (r08): one hold miss of 3.3 ps at FF,
+  clk_rf port skew 60 ps against 47, clock slew at TT 108 ps against 60. The
+  tie-cell slew fix and the macro clock buffers came after r08 and are not
+  routed yet.
 - The clk_rf trunk misses its insertion budgets (gates A, F and T at 121,
   148 and 208 ps against 120, leaves at 463 ps against 350) and clk_rf skew
   is 342 ps against 80 (run r06). These stand in `signoff/pending`.
 - The worst placed clk_rf path is the CORDIC iteration of the trace unit
   (-11.4 ps in run r05).
-- The idle-to-full power ratio needs the routed netlist; the script that
-  measures it is not written yet.
+- The idle-to-full power ratio is not measured; the script is not written.
 - The scan shift simulation has run on the placed netlist only.
 
 ## Layout of the repository
