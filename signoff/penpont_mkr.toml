@@ -2,10 +2,14 @@ include = "signoff/penpont_mkr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+# the flow's build folder; another one (a copied run) by -D build=FOLDER
+build = "build/penpont_mkr"
+
 [files]
-synth = "build/penpont_mkr/1_synth.v"
-odb = "build/penpont_mkr/6_final.odb"
-gds = "build/penpont_mkr/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
