@@ -22,7 +22,8 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LOAD) flow/lib/floorplan.tcl flow/lib/p
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(LOAD) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/lib/cts.tcl $(BLOCK)/clock.tcl
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/lib/route.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
+ECO_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/eco.tcl $(wildcard $(BLOCK)/eco.tcl)
+FINAL_INPUTS := $(BUILD)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
 
 OPENROAD := openroad -no_init -exit
@@ -32,7 +33,7 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(T
 stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all ci synth floorplan place cts route final views check-floorplan FORCE
+.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan FORCE
 all: views
 
 synth: $(BUILD)/1_synth.v
@@ -40,12 +41,15 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.func.rpt $(BUILD)/3_place.shift.rpt check-floorplan
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
+signoff: views
+	bash scripts/signoff.sh
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
 
-HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 6_final.hash 6_views.hash)
+HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 5_eco.hash 6_final.hash 6_views.hash)
 $(HASHES): $(BUILD)/%.hash: FORCE
 	@$(call stamp,$@,$($(shell echo $* | sed 's/^[0-9]_//' | tr a-z A-Z)_INPUTS))
 
@@ -53,7 +57,8 @@ $(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v
 $(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb
 $(BUILD)/5_route.hash: $(BUILD)/4_cts.odb
-$(BUILD)/6_final.hash: $(BUILD)/5_route.odb
+$(BUILD)/5_eco.hash: $(BUILD)/5_route.odb
+$(BUILD)/6_final.hash: $(BUILD)/5_eco.odb
 $(BUILD)/6_views.hash: $(BUILD)/6_final.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
@@ -70,6 +75,9 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call timed,route,$(OPENROAD) flow/lib/route.tcl > $(BUILD)/5_route.log 2>&1)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.hash
+	$(call timed,eco,$(OPENROAD) flow/lib/eco.tcl > $(BUILD)/5_eco.log 2>&1)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(call timed,final,$(OPENROAD) flow/lib/final.tcl > $(BUILD)/6_final.log 2>&1)

@@ -1,4 +1,4 @@
-# usage: openroad -exit scripts/clock_report.tcl with DB, CORNER (ss or ff) and optional SPEF in the environment
+# usage: openroad -exit scripts/clock_report.tcl with DB, CORNER (ss, tt or ff) and optional SPEF in the environment
 source flow/lib/libs.tcl
 source flow/penpont_mkr/setup.tcl
 set_thread_count 4
@@ -18,7 +18,7 @@ foreach lib [concat [stdcell_libs $kit_corner] [macro_libs]] {
   read_liberty $lib
 }
 read_db $db
-set ::env(SIGNOFF_ROLE) [dict get {ss slow ff fast} $corner]
+set ::env(SIGNOFF_ROLE) [dict get {ss slow tt typical ff fast} $corner]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

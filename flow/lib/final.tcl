@@ -1,6 +1,6 @@
 source flow/lib/load.tcl
 set ::clock_tree_built 1
-load_stage $out/5_route.odb
+load_stage $out/5_eco.odb
 
 # the database goes out before extraction, which drops the router's patches
 write_db $out/6_final.odb
