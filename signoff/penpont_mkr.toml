@@ -51,6 +51,129 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; test_mode only opens the clock gates for test"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and address bits 1:0 are ignored (Penpont-MKR interface manual, section Ports)"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_rf_n", "rst_acq_n", "rst_dig_n", "rst_mem_n", "rst_apb_n"]
+reason = "each reset port, and the AND of the two ports of each crossing, is asserted asynchronously into its own mkr_reset_sync in every clock that it clears (Penpont-MKR specification, section Resets)"
+
+# two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["acq_fifo_wptr_gray", "dig_fifo_wptr_gray", "acq_fifo_rptr_gray", "dig_fifo_rptr_gray"]
+reason = "Gray-coded write and read pointers of the event FIFOs (Penpont-MKR specification, sections Crossings and Links)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.rf_request", "u_regs.rf_ack", "u_regs.mem_request", "u_regs.mem_ack"]
+reason = "toggled request and acknowledge of the register bridge into clk_rf and clk_mem (Penpont-MKR specification, section Crossings)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record.req", "u_record.ack"]
+reason = "request and acknowledge of the held record into clk_mem (Penpont-MKR specification, section Records)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rf_on"]
+to = ["u_clocking.u_chan_on_sync.stage1", "u_link_acq.u_on_sync.stage1", "u_link_dig.u_on_sync.stage1"]
+reason = "RF_ON into clk_rf, clk_acq and clk_dig (Penpont-MKR specification, sections Crossings and RF channel)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_pending", "break_flag", "cfg_window"]
+reason = "pclk copies of STATUS and of the window of the latest commit (Penpont-MKR specification, section Crossings; Penpont-MKR interface manual, section Registers)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cnt_acq_off_gray", "cnt_dig_off_gray"]
+reason = "CNT_ACQ_OFF and CNT_DIG_OFF counted in Gray code for their pclk copies (Penpont-MKR specification, section Crossings; Penpont-MKR interface manual, section Registers)"
+
+# fifo words and the held record
+[[crossing]]
+scheme = "qualified"
+from = ["acq_fifo_data"]
+to = ["u_align.u_read_acq.head_time"]
+gated_by = ["u_align.u_read_acq.u_wptr_sync.stage2"]
+reason = "an analog FIFO word is loaded into the head register only once the synchronized write pointer shows it written (Penpont-MKR specification, sections Crossings and Links)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["dig_fifo_data"]
+to = ["u_align.u_read_dig.head_time"]
+gated_by = ["u_align.u_read_dig.u_wptr_sync.stage2"]
+reason = "a digital FIFO word is loaded into the head register only once the synchronized write pointer shows it written (Penpont-MKR specification, sections Crossings and Links)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record.rec_data"]
+to = ["u_record.u_bank0.g_ram256x64.u_macro.wd_in", "u_record.u_bank1.g_ram256x64.u_macro.wd_in", "u_record.u_bank2.g_ram256x64.u_macro.wd_in", "u_record.u_bank3.g_ram256x64.u_macro.wd_in"]
+gated_by = ["u_record.req_sync"]
+reason = "the record is held from the request until the acknowledge, and the banks write it only under the synchronized request (Penpont-MKR specification, section Records)"
+
+# bridge words held during a request
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_window", "u_regs.bridge_twiddle", "u_regs.bridge_write", "u_regs.bridge_addr", "u_regs.bridge_wdata"]
+to = ["tbl_addr", "tbl_select", "tbl_write", "tbl_wdata", "u_window.tbl_window", "u_regs.serving", "u_regs.win_tbl_req", "fft_tbl_req", "bridge_a", "bridge_f"]
+gated_by = ["u_regs.rf_request_seen"]
+reason = "a table access is decoded from the bridge words, which pclk holds until the acknowledge, only while the synchronized request is pending (Penpont-MKR specification, section Crossings; Penpont-MKR interface manual, section Table access)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rf_on"]
+to = ["tbl_addr", "tbl_select", "tbl_write", "tbl_wdata", "u_window.tbl_window", "u_regs.serving", "u_regs.win_tbl_req"]
+gated_by = ["u_regs.rf_request_seen"]
+reason = "the window table hold rule reads RF_ON as seen in pclk, which no write can change while a bridge access waits, and starts an access only under the synchronized request (Penpont-MKR interface manual, sections APB, Table access and Contention and ordering)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_window", "u_regs.bridge_twiddle", "u_regs.bridge_commit", "u_regs.bridge_addr"]
+to = ["u_regs.rf_answer", "u_regs.rf_ack"]
+gated_by = ["u_regs.rf_request_seen"]
+reason = "the clk_rf answer and its acknowledge follow the held bridge words only while the synchronized request is pending (Penpont-MKR specification, section Crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_commit", "u_regs.stage_window", "u_regs.stage_trig_en", "u_regs.stage_marker", "u_regs.stage_thresh"]
+to = ["cfg_pending", "cfg_tag", "cfg_window", "cfg_trig_en", "cfg_marker", "cfg_thresh"]
+gated_by = ["u_regs.rf_request_seen"]
+reason = "the staging registers are held while a commit waits, and clk_rf takes them as a snapshot under the synchronized request (Penpont-MKR interface manual, sections Configuration snapshots and Contention and ordering)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_addr"]
+to = ["u_regs.mem_answer"]
+gated_by = ["u_regs.mem_request_seen"]
+reason = "the held address selects the record counter that clk_mem answers under the synchronized request (Penpont-MKR specification, section Crossings)"
+
+# answers and static configuration
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rf_answer"]
+to = ["apb_prdata"]
+gated_by = ["u_regs.rf_ack_seen"]
+reason = "the clk_rf answer is held from its acknowledge, and pclk takes it once the synchronized acknowledge matches the request (Penpont-MKR specification, section Crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.mem_answer"]
+to = ["apb_prdata"]
+gated_by = ["u_regs.mem_ack_seen"]
+reason = "the clk_mem answer is held from its acknowledge, and pclk takes it once the synchronized acknowledge matches the request (Penpont-MKR specification, section Crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["start_ts"]
+to = ["sample_count"]
+gated_by = ["chan_on"]
+reason = "START_TS cannot be written while RF_ON is set, and the sample counter loads it only after the synchronized RF_ON rises (Penpont-MKR specification, sections Crossings and RF channel; Penpont-MKR interface manual, section APB)"
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
