@@ -51,6 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; test_mode only opens the clock gates for test"
 
+# Yosys infers these unpacked arrays as memories and maps them to flip-flops under its own word layout (the four
+# 9-bit offsets of a lane become one 36-bit word), so their flip-flops do not pair with the RTL's by name
+[[retimed]]
+registers = ["u_align.field_offset*", "u_trace.u_cordic.queue*"]
+reason = "arrays mapped as memories by synthesis; names follow its word layout, so what they feed is compared by the random runs"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
