@@ -29,6 +29,7 @@ estimate_parasitics -placement
 report_rf_trunk
 
 # trees below the gates and on the other clocks
+# Leaf clusters of the default 50 um reached 100 ps of clock slew at SS in the wire alone, so they are held to 20 um.
 set tree_nets [list [$ungated_net getName]]
 foreach port {clk_acq clk_dig clk_mem pclk} {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
@@ -43,6 +44,7 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter 20 \
   -repair_clock_nets
 
 # macro clock pins on the nearest leaf of their own tree
@@ -78,7 +80,7 @@ foreach {iterm net} $macro_clocks {
   }
   $iterm connect $leaf
   lassign [$iterm getAvgXY] found pin_x pin_y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $iterm] -location [list [expr {$pin_x / 1000.0 - 2}] [expr {$pin_y / 1000.0}]] \
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [sta_pin $iterm] -location [list [expr {$pin_x / 1000.0 - 2}] [expr {$pin_y / 1000.0}]] \
     -buffer_name macro_clock_buffer -net_name macro_clock
 }
 
