@@ -92,6 +92,10 @@ balance_rf_ungated $ungated_net
 set ::clock_tree_built 1
 read_constraints flow
 estimate_parasitics -placement
+
+# leaf slew and port register arrivals
+source flow/$design/clock_repair.tcl
+estimate_parasitics -placement
 report_rf_trunk
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

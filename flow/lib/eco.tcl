@@ -1,7 +1,6 @@
 source flow/lib/load.tcl
 set ::clock_tree_built 1
 load_stage $out/5_route.odb
-set block [ord::get_db_block]
 
 # routed parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
@@ -13,58 +12,86 @@ foreach corner {ss ff} {
 report_worst_slack -max
 report_worst_slack -min
 
-# cells and where they stand, to find what the repair adds or moves
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Cells change only their threshold flavour, which keeps footprint and pins, so the routing stays valid and the
+# router is not run again. An incremental detailed route of this block stalled at over a million markers.
+proc flavour {cell} {
+  regexp {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> flavour
+  return $flavour
 }
 
-remove_fillers
-global_route -start_incremental
-if {[file exists flow/$design/eco.tcl]} {
-  source flow/$design/eco.tcl
+proc swap_flavour {cell to} {
+  set master [regsub {_(L|R|SL)$} [get_property $cell ref_name] _$to]
+  if {[llength [get_lib_cells */$master]] == 0} {
+    return 0
+  }
+  replace_cell $cell $master
+  return 1
 }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 
-# nets on new, moved or resized cells lose their wires, so the router builds them again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+proc capture {command} {
+  sta::redirect_string_begin
+  uplevel 1 $command
+  return [sta::redirect_string_end]
+}
+
+# slew: the drivers of pins over the limit go to SLVT
+set faster 0
+foreach line [split [capture {report_check_types -max_slew -violators}] "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[flavour $cell] ne "SL"} {
+    incr faster [swap_flavour $cell SL]
+  }
+}
+puts "eco: $faster drivers of slow nets to SLVT"
+
+# setup, by flavour alone
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+
+# hold: on each failing path the last logic cells before the endpoint go one flavour slower
+set slower {R L SL}
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set swapped 0
+  foreach path $paths {
+    set points [lreverse [get_property $path points]]
+    foreach point [lrange $points 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isSequential] || [string match ICG* [$master getName]]} {
+        break
+      }
+      set position [lsearch $slower [flavour $cell]]
+      if {$position > 0} {
+        incr swapped [swap_flavour $cell [lindex $slower [expr {$position - 1}]]]
+        break
+      }
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "eco: round $round, [llength $paths] hold endpoints under 0, $swapped cells one flavour slower"
+  if {$swapped == 0} {
+    break
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
 
-detailed_route \
-  -output_drc $out/5_eco_drc.rpt \
-  -droute_end_iter 64
-
-# fill
-set fillers {}
-foreach flavour $vt_flavours {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -violators
 write_db $out/5_eco.odb

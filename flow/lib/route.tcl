@@ -8,6 +8,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 50 -congestion_report_file $out/5_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+# A buffer that placement gave 128 loads reached 350 to 390 ps of slew once routed, against 320, so the slew limit is
+# repaired again on the routed estimate, with margin.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

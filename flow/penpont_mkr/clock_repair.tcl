@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set eco_buffer BUFx4_ASAP7_75t_L
+set repair_buffer BUFx4_ASAP7_75t_L
 
 proc pin_location {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -7,7 +7,7 @@ proc pin_location {pin} {
 }
 
 proc buffer_loads {pins name} {
-  global eco_buffer
+  global repair_buffer
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $pins {
@@ -16,9 +16,9 @@ proc buffer_loads {pins name} {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $pins]
-  if {[catch {insert_buffer -buffer_cell $eco_buffer -load_pins $pins -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+  if {[catch {insert_buffer -buffer_cell $repair_buffer -load_pins $pins -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
     -buffer_name $name -net_name $name} message]} {
-    puts "eco: no buffer $name, $message"
+    puts "clock repair: no buffer $name, $message"
   }
 }
 
@@ -70,7 +70,7 @@ for {set round 0} {$round < 3} {incr round} {
       foreach entry $ordered {
         lassign $entry position pin
         if {$start ne "" && $position - $start > 12.0} {
-          buffer_loads $group eco_slew_[incr split]
+          buffer_loads $group clock_slew_[incr split]
           set group {}
           set start ""
         }
@@ -79,15 +79,15 @@ for {set round 0} {$round < 3} {incr round} {
         }
         lappend group $pin
       }
-      buffer_loads $group eco_slew_[incr split]
+      buffer_loads $group clock_slew_[incr split]
     } elseif {[dict exists $upsize $master]} {
       replace_cell [get_cells -of_objects $driver] [dict get $upsize $master]
       incr resized
     } else {
-      puts "eco: clock net $name over the slew limit, driver $master left as it is"
+      puts "clock repair: clock net $name over the slew limit, driver $master left as it is"
     }
   }
-  puts "eco: round $round, [dict size $slow_nets] clock nets over $slew_limit ps, $split groups split off and $resized drivers resized so far"
+  puts "clock repair: round $round, [dict size $slow_nets] clock nets over $slew_limit ps, $split groups split off and $resized drivers resized so far"
   if {[dict size $slow_nets] == 0} {
     break
   }
@@ -130,13 +130,13 @@ foreach {clock inputs outputs} $port_groups {
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
-    puts [format "eco: %s, %d port registers, mean %.1f ps, %d early by over %.0f ps, latest %.1f ps after the mean" \
+    puts [format "clock repair: %s, %d port registers, mean %.1f ps, %d early by over %.0f ps, latest %.1f ps after the mean" \
       $clock [dict size $port_clock_pins] $mean [llength [concat {*}[dict values $early]]] $port_margin $latest]
     if {[dict size $early] == 0} {
       break
     }
     foreach pins [dict values $early] {
-      buffer_loads $pins eco_port_[incr delayed]
+      buffer_loads $pins port_clock_[incr delayed]
     }
   }
 }
