@@ -1,0 +1,123 @@
+#!/usr/bin/env bash
+# usage: scripts/power_ratio.sh [NETLIST [SPEF]]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+netlist="${1:-${NETLIST:-build/penpont_mkr/6_final.v}}"
+spef="${2:-${SPEF:-build/penpont_mkr/6_final.spef}}"
+work="${POWER_BUILD:-build/power_ratio}"
+idle_run="${IDLE_RUN:-+test=idle +seed=2}"
+workload_run="${WORKLOAD_RUN:-+test=workload +seed=1}"
+window_cycles="${WINDOW_CYCLES:-2048}"
+limit_pct=15
+share_min_pct=90
+started=$(date +%s)
+
+fail() {
+  echo "power ratio: $*"
+  echo "power ratio: FAIL"
+  exit 1
+}
+
+# inputs and tools
+for file in "$netlist" "$spef" constraints/penpont_mkr_func.sdc tb/penpont_mkr_tb.sv; do
+  [ -f "$file" ] || fail "$file is missing"
+done
+for tool in verilator openroad python3; do
+  command -v "$tool" > /dev/null || fail "$tool is not installed"
+done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the ASAP7 cells cannot be found"
+period_ps=$(awk '/create_clock -name clk_rf/ {for (i = 1; i <= NF; i++) if ($i == "-period") print $(i + 1)}' \
+  constraints/penpont_mkr_func.sdc)
+[[ "$period_ps" =~ ^[0-9]+$ ]] || fail "no clk_rf period in constraints/penpont_mkr_func.sdc"
+window_ps=$((window_cycles * period_ps))
+mkdir -p "$work"
+
+# gate-level bench
+python3 scripts/cell_models.py "$work/cells_kit.v" > /dev/null || fail "cell models not written"
+python3 scripts/power_ratio_cells.py "$work/cells_kit.v" "$work/cells.v" > /dev/null || fail "sequential models not written"
+# fill, decap and tap cells have no ports and no model
+grep -vE '^\s*(FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\);' "$netlist" > "$work/netlist.v"
+sources=("$work/cells.v" models/macros/*.sv "$work/netlist.v" tb/penpont_mkr_tb.sv scripts/power_window.sv)
+stamp=$( (verilator --version; cat "$0" "${sources[@]}") | sha1sum | cut -d ' ' -f 1)
+if [ ! -x "$work/obj/bench" ] || [ "$(cat "$work/bench.stamp" 2> /dev/null)" != "$stamp" ]; then
+  rm -rf "$work/obj" "$work/bench.stamp"
+  # Unoptimized C++ builds in about a quarter of the time at -Os, and the traced runs wait on the VCD cutter anyway.
+  # Names of the netlist's own nets and cells begin with an underscore, which the trace leaves out by default.
+  verilator --binary --timing --trace --trace-underscore -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --top-module penpont_mkr_tb -Mdir "$work/obj" -o bench "${sources[@]}" > "$work/build.log" 2>&1 \
+    || fail "bench build failed, see $work/build.log"
+  echo "$stamp" > "$work/bench.stamp"
+fi
+
+# runs, each dumped from its steady phase and cut to the window as it runs
+for run in idle workload; do
+  plusargs="$idle_run"
+  [ "$run" = workload ] && plusargs="$workload_run"
+  pipe="$work/$run.pipe"
+  rm -f "$pipe" "$work/$run.vcd"
+  mkfifo "$pipe"
+  # The simulator opens its dump without blocking, which fails on a pipe with no reader. The shell holds the pipe
+  # open across the run, so neither side waits for the other, and closes it after the run to end the cutter.
+  exec 3<> "$pipe"
+  python3 scripts/power_vcd_window.py "$pipe" "$work/$run.vcd" "$window_ps" penpont_mkr_tb.dut \
+    > "$work/$run.window.log" 2>&1 3>&- &
+  cutter=$!
+  simulated=1
+  # shellcheck disable=SC2086
+  "$work/obj/bench" $plusargs +power_vcd="$pipe" > "$work/$run.sim.log" 2>&1 3>&- || simulated=0
+  exec 3>&-
+  cut=1
+  wait "$cutter" || cut=0
+  rm -f "$pipe"
+  [ "$simulated" = 1 ] || fail "$run run ($plusargs) stopped, see $work/$run.sim.log"
+  grep -q "^BENCH PASS" "$work/$run.sim.log" && ! grep -q "BENCH FAIL" "$work/$run.sim.log" \
+    || fail "$run run ($plusargs) failed its checks, see $work/$run.sim.log"
+  [ "$cut" = 1 ] || fail "$run window not cut: $(cat "$work/$run.window.log")"
+done
+
+# power of each window at the typical corner, both at once
+runs=(idle workload)
+pids=()
+for run in "${runs[@]}"; do
+  NETLIST="$netlist" SPEF="$spef" VCD="$work/$run.vcd" SCOPE=penpont_mkr_tb/dut \
+    openroad -no_splash -exit scripts/power_ratio.tcl > "$work/$run.power.log" 2>&1 &
+  pids+=($!)
+done
+for i in 0 1; do
+  wait "${pids[$i]}" || fail "power analysis failed, see $work/${runs[$i]}.power.log"
+done
+
+# verdict
+passed=0
+failed=0
+judge() {
+  if awk "BEGIN { exit !($1) }"; then
+    passed=$((passed + 1))
+    verdict=pass
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+  fi
+}
+
+echo "power ratio: $netlist with $spef, TT corner, func constraints, propagated clocks"
+declare -A power
+for run in "${runs[@]}"; do
+  result=$(grep "^POWER " "$work/$run.power.log" || true)
+  [ -n "$result" ] || fail "no power figure in $work/$run.power.log"
+  read -r _ _ "power[$run]" _ _ _ _ _ annotated _ pins <<< "$result"
+  window_start=$(sed -nE 's/.* copied from ([0-9]+) ps/\1/p' "$work/$run.window.log")
+  share=$(awk -v a="$annotated" -v p="$pins" 'BEGIN { printf "%.1f", (p > 0 ? 100 * a / p : 0) }')
+  judge "$share >= $share_min_pct"
+  printf '%-9s %8.3f mW standard cells, window %d to %d ps (%d clk_rf cycles), %s%% of %d pins annotated (at least %d%%): %s\n' \
+    "$run" "${power[$run]}" "$window_start" "$((window_start + window_ps))" "$window_cycles" "$share" "$pins" \
+    "$share_min_pct" "$verdict"
+done
+ratio=$(awk -v i="${power[idle]}" -v w="${power[workload]}" 'BEGIN { printf "%.2f", (w > 0 ? 100 * i / w : 1000) }')
+judge "$ratio <= $limit_pct"
+printf 'ratio     %8.2f%% idle to workload, limit %d%%: %s\n' "$ratio" "$limit_pct" "$verdict"
+echo "runtime $(($(date +%s) - started)) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
