@@ -9,65 +9,111 @@ the frame, raises an RF trigger on a marker threshold and keeps a 256-frame
 history of 256-bit records that is read over AXI4-Stream. It is one flat block,
 `penpont_mkr`, in ASAP7 at 1.0625 GHz (SS 0.63 V 100 C), with 11 SRAM macros.
 
-![Placed layout](doc/images/penpont_mkr_place.png)
+![Routed layout](doc/images/penpont_mkr_routed.png)
 
-Placed layout of run r05 (see [runs](runs/README.rst)):
-overlap buffer and window table on the west edge, delay lines on the south
-edge, twiddle tables on the north edge, record banks in two pairs on the east
-edge, M5 to M7 power straps.
+Routed layout of run r09 (see [runs](runs/README.rst)): overlap buffer and
+window table on the west edge, delay lines on the south edge, twiddle tables
+on the north edge, record banks in two pairs on the east edge, M5 to M7 power
+straps. The routing usage per 5 um tile and layer is in
+[doc/images/penpont_mkr_congestion.png](doc/images/penpont_mkr_congestion.png)
+(no tile over 63%), and the placed layout of run r05 in
+[doc/images/penpont_mkr_place.png](doc/images/penpont_mkr_place.png).
 
-**Status: not signed off.** The design is complete at full size, its bench
-passes, and CI repeats synthesis, floorplan, power grid, scan insertion and
-placement on every landing. The block has been routed once to a final
-database and GDS (run r08, RTL of commit `484c5b8`), with no router marker,
-but no complete `signoff run` has been made, and the sign-off timing checks
-that were run on it found misses (see below). The figures come from the runs
-named in the table.
+**Status: not signed off.** The design is complete at full size. A complete
+`signoff run` in both modes and at every corner has run on the routed GDS of
+run r09 (flow of commit `5275e24`, RTL of the freeze below) and ended
+`SIGNOFF FAIL` with 23 checks passed and the misses listed under Open items.
+The flow of commit `0938dc5` answers five of them and is being rebuilt as run
+r10, which has not reached sign-off. The figures below come from the runs
+that the table names.
+
+## RTL freeze
+
+The RTL is frozen at commit `2861caa`: no file under `rtl/`, `models/` or
+`design.json` has changed since, and every routed run is of that RTL. From
+then on an RTL change needs a reason from a report, a review or a failing
+test. The die outline that 54% starting utilization gives from the final
+synthesized area (8,123.5 um2 of cells and 4,233.7 um2 of macros, 61,879
+cells) is:
+
+| item | width um | height um | area um2 |
+|---|---|---|---|
+| core | 184.68 | 123.12 | 22,738 |
+| die (die_area_um2) | 191.16 | 127.44 | 24,361 |
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| frame period, sustained run | 256 clk_rf cycles | 256 | bench `workload` (signoff bench check) |
-| RF trigger latency | N + 44 = 300 cycles | 295, the same for every frame | bench `workload` |
-| bench runs | all pass | 11 of 11 | signoff `--only design,bench` |
-| line and branch coverage | 90% | passes | signoff `--only coverage` |
-| mutants, all modules | 26 of 30 | 27 of 30 | signoff `--only mutants` |
-| mutants, control logic | 14 of 20 | 19 of 20 | signoff `--only mutants` |
-| cells at synthesis | about 50,000 planned | 61,890 (plan corrected to about 62,000) | r05 synthesis |
-| starting utilization | 54% | 54%, core 184.7 x 123.1 um, die 191.2 x 127.4 um (3:2) | r05 floorplan |
-| clk_rf setup WNS at placement, SS, func | -47 ps (trial) | -11.4 ps | r05 placement |
-| setup WNS at placement, SS, shift | -47 ps (trial) | met on every clock | r05 placement |
-| floorplan and scan targets | all | 23 of 23 | r05, `scripts/check_floorplan.tcl` |
-| scan shift through every chain | no mismatch | 8 of 8 chains, placed netlist | r05, `scripts/scan_shift.sh` |
-| clk_rf setup WNS after the clock tree, SS | 0 | -13.2 ps (hold +9.3 ps at SS and FF) | r06 clock tree |
-| clk_rf insertion at regional gates | 120 ps | root 42, A 121, F 148, T 208 ps | r06, `scripts/clock_report.tcl` |
-| clk_rf insertion at leaves | 350 ps | 463 ps | r06, `scripts/clock_report.tcl` |
-| skew per domain | 80 ps | 13 (acq), 13 (dig), 27 (pclk), 74 (mem), 342 (rf) | r06 |
-| SLVT share | 35% of cells | 1.1% | r05, `scripts/cell_share.tcl` |
-| idle to full standard-cell power | 15% | not measured yet | |
-| static IR drop | 3% per rail | not measured yet | |
-| setup and hold, both modes, SS and FF, routed | no violation | flow report +22.2 ps setup, +0.95 ps hold; sign-off saw one 3.3 ps hold miss at FF | r08 |
-| routing markers | 0 | 0 | r08, `signoff --only routing` |
-| port skew on clk_rf | 47 ps | 60 ps | r08, sign-off timing |
-| clock slew at TT | 60 ps | 108 ps on 65 pins | r08, sign-off timing |
-| DRC, LVS | clean | not run | |
+| frame period, sustained run | 256 clk_rf cycles | 256 | r09 sign-off, bench `workload` |
+| RF trigger latency | N + 44 = 300 cycles | 295, the same for every frame | r09 sign-off, bench `workload` |
+| bench runs on RTL, synthesized and final netlists | all pass | 11 of 11; gatesim 22 of 22 | r09 sign-off |
+| line and branch coverage | 90% | 99.5% lines, 99.2% branches | signoff `--only coverage`, RTL `2861caa` |
+| mutants, all modules | 26 of 30 | 27 of 30 | r09 sign-off |
+| mutants, control logic | 14 of 20 | 19 of 20 | r09 sign-off |
+| equivalence, RTL match, crossings, structure | pass | pass | r09 sign-off |
+| cells at synthesis | about 50,000 planned | 61,879 (plan corrected to about 62,000) | r09 sign-off |
+| starting utilization | 54% | 54%, outline as above | r09 floorplan |
+| setup, both modes, every corner | no violation | +19.5 ps (func, SS) | r09 sign-off |
+| hold, both modes, every corner | no violation | -0.54 ps at FF on one endpoint | r09 sign-off |
+| port skew on clk_rf | 47 ps | 60.7 ps at SS | r09 sign-off |
+| clock slew at TT | 60 ps | 95 ps on 33 pins | r09 sign-off |
+| signal slew | 320 ps | 352 ps at SS on one net of 128 loads | r09 sign-off |
+| static IR drop | 3% per rail | 4.40% VDD, 4.20% VSS | r09 sign-off |
+| DRC | no class beyond a stock block's | M4.S.2 inside the kit's macro abstracts, 116 markers | r09 sign-off |
+| LVS, routing, placement, grid, macros | pass | pass | r09 sign-off |
+| power, workload | reported | 65.2 mW | r09 sign-off |
+| clk_rf insertion at regional gates | 120 ps | root 42, A 119, F 145, T 198 ps at SS | r09, `scripts/clock_report.tcl` |
+| clk_rf insertion at leaves | 350 ps | 419 ps at SS, 297 at TT, 229 at FF | r09, `scripts/clock_report.tcl` |
+| skew per domain | 80 ps | rf 300 at SS; acq 7, dig 7, mem 60, pclk 14 | r09, `scripts/clock_report.tcl` |
+| SLVT share | 35% of cells | 1.4% | r09, `scripts/cell_share.tcl` |
+| idle to full standard-cell power | 15% | 4.19% (1.781 against 42.477 mW) | r08 netlist, `scripts/power_ratio.sh` |
+| scan shift through every chain | no mismatch | 8 of 8 chains, routed netlist | r09, `scripts/scan_shift.sh` |
+| four-state reset simulation | no unknown control output | 28 passed | `scripts/reset_sim.sh` |
 
 ## Open items
 
-- No complete `signoff run`: DRC, LVS, equivalence, crossings, gate-level
-  simulation, power and IR have not been run on the routed block.
-- Sign-off timing on the routed block (r08): one hold miss of 3.3 ps at FF,
-  clk_rf port skew 60 ps against 47, clock slew at TT 108 ps against 60. The
-  tie-cell slew fix and the macro clock buffers came after r08 and are not
-  routed yet.
-- The clk_rf trunk misses its insertion budgets (gates A, F and T at 121,
-  148 and 208 ps against 120, leaves at 463 ps against 350) and clk_rf skew
-  is 342 ps against 80 (run r06). These stand in `signoff/pending`.
-- The worst placed clk_rf path is the CORDIC iteration of the trace unit
-  (-11.4 ps in run r05).
-- The idle-to-full power ratio is not measured; the script is not written.
-- The scan shift simulation has run on the placed netlist only.
+- Sign-off on r09 failed slack (hold -0.54 ps at FF, `scan_in[4]` to
+  `u_regs.mem_answer[9]/SI`), clocks (clk_rf port skew 60.7 ps against 47,
+  clock slew 95 ps at TT against 60), electrical (one net at 352 ps against
+  320), ir (4.40% against 3) and drc. These stand in `signoff/pending`. The
+  flow of commit `0938dc5` repairs the clock nets and port registers in the
+  tree stage, repairs slew again at global route, strengthens the grid over
+  the macros (estimated drop 2.3% against 3.7% before, on the placed block)
+  and ends with a threshold-flavour ECO that keeps the routing; run r10 of
+  that flow has not reached sign-off yet.
+- DRC M4.S.2: every marker lies inside the kit's own macro abstracts, where a
+  24 nm signal pin stands 24 nm from a supply stripe of the same macro. No
+  routing of the block takes part. It stands as a `tool:` row in
+  `signoff/pending`; the deck sampled 52 of 260 windows.
+- `record` failed because `runs/signoff.csv` has no row yet; it gets one from
+  the first run that is recorded with `--record`.
+- The clk_rf tree misses its own insertion and skew targets (gates F and T,
+  leaves, 300 ps of skew at SS), listed in `signoff/pending` under keys
+  without a colon.
+- Four mutants survive (6, 20, 26, 103). Each changes only power, a latency
+  that the specification leaves free, or a memory word that is never read
+  before it is written again; no port-level test can see them. This is a
+  listed weakness of the bench.
+- The idle-to-full power ratio was measured on the r08 netlist, not yet on
+  r09. Its simulation has zero delay, so glitch power is not counted, and
+  the idle run loads no tables.
+
+## Hand-off
+
+`make views` builds every hand-off item from the committed files into
+`build/penpont_mkr/`. None of them is committed, since they are generated.
+
+| item | file |
+|---|---|
+| GDS | `build/penpont_mkr/6_final.gds` |
+| netlist | `build/penpont_mkr/6_final.v` (synthesized: `1_synth.v`) |
+| parasitics | `build/penpont_mkr/6_final.spef` |
+| abstract and timing views | `build/penpont_mkr/penpont_mkr.lef`, `penpont_mkr_ss.lib`, `penpont_mkr_ff.lib` |
+| SDC, functional and scan shift modes | `constraints/penpont_mkr_func.sdc`, `constraints/penpont_mkr_shift.sdc` |
+| clock report | `runs/r09_clock_report.txt`, from `scripts/clock_report.tcl` |
+| worst paths per mode and corner | `runs/r09_worst_paths.txt` |
+| idle-to-full power | 4.19%, from `scripts/power_ratio.sh` on the r08 netlist |
 
 ## Layout of the repository
 
@@ -80,7 +126,7 @@ named in the table.
 | `tests/` | case generators and the generated cases in `tests/cases/` |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the Tcl flow: stage scripts in `flow/lib/`, block files in `flow/penpont_mkr/` |
-| `scripts/` | the project's own checks (floorplan, clock report, cell share, reset and scan simulations) |
+| `scripts/` | the project's own checks (floorplan, clock report, cell share, power ratio, congestion map, reset and scan simulations) |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface manual, unit interfaces, design review |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -107,7 +153,9 @@ share, and ends with a line `N passed, M failed`.
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun only when its inputs change |
-| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, final database with GDS, LEF and Liberty views |
+| `make cts`, `make route`, `make eco`, `make final`, `make views` | clock tree with clock repair, routing, threshold-flavour ECO on the routed database, final database with netlist, SPEF and GDS, LEF and Liberty views |
+| `make signoff` | rebuilds everything from a clean checkout and runs `signoff run signoff/penpont_mkr.toml` and the project's own scripts (`scripts/signoff.sh`) |
+| `bash scripts/power_ratio.sh NETLIST SPEF` | idle-to-full standard-cell power ratio from the bench's idle and workload runs on a netlist |
 | `bash scripts/scan_shift.sh DATABASE` | scan shift through every chain of a placed or routed database |
 | `openroad -exit scripts/clock_report.tcl` | insertion and skew, with `DB`, `CORNER` and `SPEF` set |
 | `signoff run signoff/penpont_mkr.toml` | the full sign-off |
