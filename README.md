@@ -67,7 +67,7 @@ cells) is:
 | clk_rf insertion at leaves | 350 ps | 419 ps at SS, 297 at TT, 229 at FF | r09, `scripts/clock_report.tcl` |
 | skew per domain | 80 ps | rf 300 at SS; acq 7, dig 7, mem 60, pclk 14 | r09, `scripts/clock_report.tcl` |
 | SLVT share | 35% of cells | 1.4% | r09, `scripts/cell_share.tcl` |
-| idle to full standard-cell power | 15% | 4.19% (1.781 against 42.477 mW) | r08 netlist, `scripts/power_ratio.sh` |
+| idle to full standard-cell power | 15% | 4.22% (1.781 against 42.212 mW, TT) | r09, `scripts/power_ratio.sh` |
 | scan shift through every chain | no mismatch | 8 of 8 chains, routed netlist | r09, `scripts/scan_shift.sh` |
 | four-state reset simulation | no unknown control output | 28 passed | `scripts/reset_sim.sh` |
 
@@ -95,9 +95,9 @@ cells) is:
   that the specification leaves free, or a memory word that is never read
   before it is written again; no port-level test can see them. This is a
   listed weakness of the bench.
-- The idle-to-full power ratio was measured on the r08 netlist, not yet on
-  r09. Its simulation has zero delay, so glitch power is not counted, and
-  the idle run loads no tables.
+- The idle-to-full power ratio comes from zero-delay simulation, so glitch
+  power is not counted, and the idle run loads no tables. Each run is one
+  window of 2,048 clk_rf cycles with one seed.
 
 ## Hand-off
 
@@ -113,7 +113,7 @@ cells) is:
 | SDC, functional and scan shift modes | `constraints/penpont_mkr_func.sdc`, `constraints/penpont_mkr_shift.sdc` |
 | clock report | `runs/r09_clock_report.txt`, from `scripts/clock_report.tcl` |
 | worst paths per mode and corner | `runs/r09_worst_paths.txt` |
-| idle-to-full power | 4.19%, from `scripts/power_ratio.sh` on the r08 netlist |
+| idle-to-full power | 4.22%, from `scripts/power_ratio.sh` on the r09 netlist |
 
 ## Layout of the repository
 
