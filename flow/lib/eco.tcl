@@ -58,34 +58,50 @@ puts "eco: $faster drivers of slow nets to SLVT"
 # setup, by flavour alone
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
 
-# hold: on each failing path the last logic cells before the endpoint go one flavour slower
+# hold: on each path under the target the last logic cell before the endpoint goes one flavour slower, where its
+# setup slack allows. Sign-off, one corner a session, read a port path 1 to 6 ps lower than this session does, so the
+# target is 5 ps.
 set slower {R L SL}
+set hold_target 5.0
+set setup_reserve 30.0
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     break
   }
-  set swapped 0
+  # the logic pins of every path are read first, since a timing update or a swap invalidates the paths found
+  set candidates {}
   foreach path $paths {
-    set points [lreverse [get_property $path points]]
-    foreach point [lrange $points 1 end] {
+    set pins {}
+    foreach point [lrange [lreverse [get_property $path points]] 1 end] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      set master [[sta::sta_to_db_inst $cell] getMaster]
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
       if {[$master isSequential] || [string match ICG* [$master getName]]} {
         break
       }
+      lappend pins $pin
+    }
+    lappend candidates $pins
+  }
+  set chosen {}
+  foreach pins $candidates {
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
       set position [lsearch $slower [flavour $cell]]
-      if {$position > 0} {
-        incr swapped [swap_flavour $cell [lindex $slower [expr {$position - 1}]]]
+      if {$position > 0 && [get_property $pin slack_max] > $setup_reserve} {
+        dict set chosen [get_full_name $cell] [list $cell [lindex $slower [expr {$position - 1}]]]
         break
       }
     }
   }
-  puts "eco: round $round, [llength $paths] hold endpoints under 0, $swapped cells one flavour slower"
+  set swapped 0
+  foreach choice [dict values $chosen] {
+    incr swapped [swap_flavour {*}$choice]
+  }
+  puts "eco: round $round, [llength $paths] hold endpoints under $hold_target ps, $swapped cells one flavour slower"
   if {$swapped == 0} {
     break
   }
