@@ -59,13 +59,17 @@ puts "eco: $faster drivers of slow nets to SLVT"
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
 
 # hold: on each path under the target the last logic cell before the endpoint goes one flavour slower, where its
-# setup slack allows. Sign-off, one corner a session, read a port path 1 to 6 ps lower than this session does, so the
-# target is 5 ps.
+# setup slack allows. Sign-off times one corner a session and takes each input's reference register at that corner,
+# and read the path from scan_in[4] 0.5 ps under zero where this session read it over 5 ps, so paths from inputs
+# have a target of their own.
 set slower {R L SL}
 set hold_target 5.0
+set input_hold_target 15.0
 set setup_reserve 30.0
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1]
+  set paths [concat \
+    [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1] \
+    [find_timing_paths -from [all_inputs] -path_delay min -slack_max $input_hold_target -group_path_count 10000 -endpoint_path_count 1]]
   if {[llength $paths] == 0} {
     break
   }
@@ -101,7 +105,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach choice [dict values $chosen] {
     incr swapped [swap_flavour {*}$choice]
   }
-  puts "eco: round $round, [llength $paths] hold endpoints under $hold_target ps, $swapped cells one flavour slower"
+  puts "eco: round $round, [llength $paths] hold paths under $hold_target ps, or $input_hold_target ps from an input, $swapped cells one flavour slower"
   if {$swapped == 0} {
     break
   }
