@@ -66,14 +66,8 @@ set slower {R L SL}
 set hold_target 5.0
 set input_hold_target 15.0
 set setup_reserve 30.0
-for {set round 0} {$round < 4} {incr round} {
-  set paths [concat \
-    [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1] \
-    [find_timing_paths -from [all_inputs] -path_delay min -slack_max $input_hold_target -group_path_count 10000 -endpoint_path_count 1]]
-  if {[llength $paths] == 0} {
-    break
-  }
-  # the logic pins of every path are read first, since a timing update or a swap invalidates the paths found
+# the logic pins of each path are read at once, since a later search or swap invalidates the paths found
+proc hold_candidates {paths} {
   set candidates {}
   foreach path $paths {
     set pins {}
@@ -90,6 +84,16 @@ for {set round 0} {$round < 4} {incr round} {
     }
     lappend candidates $pins
   }
+  return $candidates
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set candidates [hold_candidates [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 10000 -endpoint_path_count 1]]
+  lappend candidates {*}[hold_candidates [find_timing_paths -from [all_inputs] -path_delay min -slack_max $input_hold_target \
+    -group_path_count 10000 -endpoint_path_count 1]]
+  if {[llength $candidates] == 0} {
+    break
+  }
   set chosen {}
   foreach pins $candidates {
     foreach pin $pins {
@@ -105,7 +109,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach choice [dict values $chosen] {
     incr swapped [swap_flavour {*}$choice]
   }
-  puts "eco: round $round, [llength $paths] hold paths under $hold_target ps, or $input_hold_target ps from an input, $swapped cells one flavour slower"
+  puts "eco: round $round, [llength $candidates] hold paths under $hold_target ps, or $input_hold_target ps from an input, $swapped cells one flavour slower"
   if {$swapped == 0} {
     break
   }
