@@ -1,13 +1,12 @@
+# Routed parasitics come from a session of their own, since extraction rewrites the wires in memory and a database
+# written after it lost the router's end extensions (16,000 V1 enclosure markers at sign-off on r10).
+exec env EXTRACT_STAGE=5_route openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+
 source flow/lib/load.tcl
 set ::clock_tree_built 1
 load_stage $out/5_route.odb
-
-# routed parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_eco_routed.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/5_eco_routed.spef
+  read_spef -corner $corner $out/5_route.spef
 }
 report_worst_slack -max
 report_worst_slack -min
