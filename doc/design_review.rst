@@ -169,3 +169,36 @@ Second review
      - A crossing reset ends the pending request on the clk_rf side and
        counts it in CNT_REC_LOST.
      - bench ``reset_all``
+
+Surviving mutants
+=================
+
+Four mutants of the sign-off command's draw survive the bench. Each was run
+against every bench run and against stops of the stream at 128 positions of a
+frame, and none changes what the ports show beyond what the specification
+leaves free, so no test was added. They stand as a weakness of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - effect at the ports
+   * - 6
+     - the clk_mem hold counter never counts down, so the record clock gate
+       stays open
+     - a record crossing that finds the banks idle completes one clk_mem
+       cycle sooner; the record latency is not specified
+   * - 20
+     - the enable of gate T is held at 1
+     - a bridge access made with the gates closed completes one pclk cycle
+       sooner; the bridge latency is given only as a few cycles
+   * - 26
+     - the overlap buffer write enable is held at 1
+     - the extra writes land on a word that is written again before it is
+       read, or that is never read after a stop; none is visible
+   * - 103
+     - the clk_mem reset hold is dropped from the record gate enable
+     - a record crossing just after a reset starts one clk_mem cycle later;
+       the record content is unchanged
