@@ -117,3 +117,9 @@ max = 256
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 300
+
+# die outline fixed at RTL freeze: a 3:2 rectangle at 54% starting utilization
+# over the synthesized cells and the memory macros (191.16 x 127.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 24362
