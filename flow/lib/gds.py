@@ -1,3 +1,5 @@
+import sys
+
 import pya
 
 technology = pya.Technology()
@@ -11,13 +13,23 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# cell layouts replace the LEF abstracts; the kit's memories ship none and keep theirs
+# A GDS read over a LEF abstract is merged with it, and the kit's memories ship no GDS, so every cell but the top
+# and the vias is cleared first. The memories are then written empty, as in the stock flow.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# kit layouts in
 for path in gds_files.split(","):
     layout.read(path)
-kept = set(macros.split(","))
-missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in kept]
+
+memories = set(macros.split(","))
+missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in memories]
+# klayout -r ends with status 0 and prints nothing on SystemExit with a message, so the status is given as a number
 if missing:
-    raise SystemExit(f"cells without layout: {' '.join(sorted(missing)[:10])}")
+    print(f"cells without layout: {' '.join(sorted(missing)[:10])}", file=sys.stderr)
+    sys.exit(1)
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 
 layout.write(gds_file)
-print(f"gds: {gds_file}, top {top.name}, {layout.cells()} cells")
+print(f"gds: {gds_file}, top {top.name}, {layout.cells()} cells, empty memories: {' '.join(empty)}")
