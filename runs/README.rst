@@ -457,9 +457,9 @@ registers of gates A, F and T, which sit beside their gates on the trunk taps
 and are clocked with them (``u_clocking.enable_a`` at 107.6 ps early and
 126.9 ps late, ``enable_f`` at 153.2 ps and ``enable_t`` at 207.9 ps late).
 The latest sink, at 421.5 ps, is not behind gate T either. It is an ungated
-register behind the three HB4xp67 delay cells that were meant to bring the
-ungated group to the gated mean and gave 240 ps instead of the 60 to 80 ps of
-their estimate. r10's skew of 294.6 ps is the distance between these two
+register behind the three HB4xp67 delay cells (240 ps) that brought the
+ungated group to the gated mean of the tree stage (364.6 against 370.5 ps in
+``4_cts.log``), a mean that was itself beyond the leaf limit. r10's skew of 294.6 ps is the distance between these two
 extremes.
 
 Gate T's own subtree adds 195 ps (207.9 to 403.3 ps): the gate itself, an
