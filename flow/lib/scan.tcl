@@ -20,15 +20,21 @@ proc scan_excluded {} {
   return $names
 }
 
+# the database escapes the brackets of bus names, synthesis writes them bare
 proc swap_scan_flops {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set excluded [scan_excluded]
   set scan_enable [$block findNet scan_en]
   set swapped 0
+  set left 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> drive flavour] || [dict exists $excluded [$inst getName]]} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
+      continue
+    }
+    if {[dict exists $excluded [string map {\\ {}} [$inst getName]]]} {
+      incr left
       continue
     }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -46,7 +52,10 @@ proc swap_scan_flops {} {
     [$scan_inst findITerm SE] connect $scan_enable
     incr swapped
   }
-  puts "scan: $swapped flops swapped to SDFH, [dict size $excluded] synchronizer flops left out"
+  puts "scan: $swapped flops swapped to SDFH, $left of [dict size $excluded] synchronizer flops left out"
+  if {$left != [dict size $excluded]} {
+    error "scan: [expr {[dict size $excluded] - $left}] synchronizer flops of the list are not in the netlist"
+  }
 }
 
 # drivers of the constant that the RTL gave the scan outputs
