@@ -173,10 +173,79 @@ Second review
 Surviving mutants
 =================
 
-Four mutants of the sign-off command's draw survive the bench. Each was run
-against every bench run and against stops of the stream at 128 positions of a
-frame, and none changes what the ports show beyond what the specification
-leaves free, so no test was added. They stand as a weakness of the bench.
+Four mutants of the sign-off command's draw survived the bench of run r10
+(6, 20, 26 and 103). Each changes a clock gate's enable or the overlap
+buffer's write enable, and none changes what the ports show beyond the
+latencies that the specification leaves free. They are caught by checks of
+the gate enable table (Penpont-MKR specification, section Clock gates) and of
+the overlap buffer's write rule (section Overlap buffer).
+
+Internal checks
+---------------
+
+These checks look inside the design, which the design's bench must not do,
+because the same bench runs on the synthesized and final netlists. They are
+therefore built only by the ``[[extra_bench]]`` of ``signoff/penpont_mkr.toml``.
+It compiles ``tb/penpont_mkr_tb.sv`` with the define ``PENPONT_MKR_INTERNAL``
+together with ``tb/penpont_mkr_internal.sv``, whose probes bind to every
+``ICGx2_ASAP7_75t_R`` cell and to the overlap buffer's ``fakeregfile_128x64``
+macro. These instances keep their names in the RTL and in the mutant netlist,
+so every run of the extra bench applies the checks on the RTL and on each
+mutant. The checks run on the RTL only, never on the netlists of the gatesim
+check, and at a release the sign-off command counts the design's bench alone.
+
+The rules are judged from what the bench drives and sees at the ports. A gate
+is held closed only with margins that cover the synchronizers and the longest
+drain, and held open only where the table leaves no doubt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - rule
+   * - gate closed
+     - Root, A and T have no edge once the clk_rf copy of RF_ON is surely 0
+       and the drain timer has expired, no sample can have been taken for
+       2(2N + 44) = 1112 cycles, no bridge access into clk_rf has been under
+       way for 64 cycles and every reset was released at least 80 cycles
+       before. F follows the same rule without the channel term, so it is also
+       closed while the channel is on and no frame is in flight. The mem gate
+       has no edge once rst_rf_n, rst_mem_n and rst_apb_n were released at
+       least 48 clk_mem cycles before, no record can be pending and no record
+       has been offered at the stream for 64 clk_mem cycles.
+   * - gate open
+     - Every gate passes every edge of its clock during the reset hold, from
+       6 cycles after a reset port falls to 16 cycles after it rises (all five
+       resets for clk_rf, rst_rf_n, rst_mem_n and rst_apb_n for clk_mem).
+       Root, A and T pass every edge while the clk_rf copy of RF_ON is surely
+       1, root and T for 60 cycles after it falls, and the mem gate while a
+       record is offered at the stream.
+   * - trunk restart
+     - A, F and T have no edge at the first trunk edge after the root gate
+       stopped, because each of their terms is a term of the root and their
+       enable registers run on the trunk.
+   * - overlap write
+     - Every write comes exactly two cycles after the odd sample of a pair
+       taken, at word (j mod N) / 2, with the odd sample in bits 63:32 and the
+       even one in bits 31:0. Every pair that is surely taken is written.
+   * - probes
+     - Exactly one probe sits on each gate and on the overlap buffer. Every
+       gate is judged closed and open at least once in each run, and the
+       trunk restarts at least once.
+
+Each check was seen to fail on a temporary copy of the RTL with a fault, for
+example a gate enable held at 1, the clk_mem hold counter stopped, the reset
+hold removed from the mem gate, a write enable held at 1 or a write for every
+sample.
+
+Results
+-------
+
+The mutants check with the extra bench (output folder ``build/work_mutants``)
+caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The
+design's bench alone, which is what a release counts, catches 27 of 30 and
+19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -184,21 +253,47 @@ leaves free, so no test was added. They stand as a weakness of the bench.
 
    * - mutant
      - change
-     - effect at the ports
+     - caught by
    * - 6
      - the clk_mem hold counter never counts down, so the record clock gate
        stays open
-     - a record crossing that finds the banks idle completes one clk_mem
-       cycle sooner; the record latency is not specified
+     - gate closed, mem gate at power-up (run ``test=idle,seed=2``)
    * - 20
      - the enable of gate T is held at 1
-     - a bridge access made with the gates closed completes one pclk cycle
-       sooner; the bridge latency is given only as a few cycles
+     - trunk restart, gate T at each bridge access after a stop (run
+       ``test=idle,seed=2``)
    * - 26
      - the overlap buffer write enable is held at 1
-     - the extra writes land on a word that is written again before it is
-       read, or that is never read after a stop; none is visible
+     - overlap write, writes with no pair of samples (run
+       ``test=idle,seed=2``)
    * - 103
      - the clk_mem reset hold is dropped from the record gate enable
-     - a record crossing just after a reset starts one clk_mem cycle later;
-       the record content is unchanged
+     - gate open, mem gate during the reset hold (run ``test=idle,seed=2``)
+
+Listed misses
+-------------
+
+The checks found one fault of the frozen RTL. After a stop that discards a
+frame whose read had begun, the record unit kept that frame's trace results
+with no event fields to join them, and its busy flag then held the root and
+T open with the channel off until the next stream or rst_rf_n, against the
+specification, section RF channel (switching off). The closed rule of root
+and T failed in 10 of the 11 runs, from the first switch-off or stream break
+on. The record unit's busy flag no longer counts held results. Results that
+wait for their frame's event fields are covered by the alignment unit's busy
+flag until it pushes them, and results of a discarded frame wait for none.
+That cover rests on reading ``rtl/mkr_align.sv`` (its busy flag is set while
+a frame slot is open and for the cycle after each push) and on the bench,
+whose 11 runs would miss records if gate T closed on waiting results. No
+assertion checks it.
+With that change to ``rtl/mkr_record.sv`` the closed rule applies in every
+state and passes in all 11 runs (``signoff run ... --only
+design,bench,coverage,mutants --out build/work_rtlfix``).
+
+The mem gate's closed rule assumes that a record left in the ring reaches the
+stream within 64 clk_mem cycles, which the specification does not state. The drain
+timer's term is checked on its own only in one step of ``test=reset_each`` (a
+switch-on and off with no stream), since after a stream the units' busy flags
+cover the same cycles. The terms for bridge
+accesses, unit busy flags and pending records are checked only through the
+margins of the closed rule, since their timing is not visible at the ports.

@@ -215,7 +215,9 @@ module mkr_record (
     if (rst_rf) begin
       record_busy <= 1'b0;
     end else begin
-      record_busy <= res_held || queue_count != '0 || req || ack_sync || lost_step != '0;
+      // held results wait for their event fields, which the alignment unit is busy with until it pushes them; results
+      // of a frame that a stop discarded wait for none and must not hold gates root and T open
+      record_busy <= queue_count != '0 || req || ack_sync || lost_step != '0;
     end
   end
 

@@ -180,6 +180,27 @@ to = ["sample_count"]
 gated_by = ["chan_on"]
 reason = "START_TS cannot be written while RF_ON is set, and the sample counter loads it only after the synchronized RF_ON rises (Penpont-MKR specification, sections Crossings and RF channel; Penpont-MKR interface manual, section APB)"
 
+# The bench of design.json sees the ports alone, so that it runs unchanged on the netlists. The same bench is
+# built again here with probes bound to the clock gate cells and the overlap buffer macro, which adds the gate
+# enable table and the overlap buffer write checks to every run on the RTL and on each mutant.
+[[extra_bench]]
+top = "penpont_mkr_tb"
+files = ["tb/penpont_mkr_internal.sv", "tb/penpont_mkr_tb.sv"]
+defines = ["PENPONT_MKR_INTERNAL"]
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=idle +seed=2",
+  "+test=reset_each +seed=3",
+  "+test=reset_all +seed=4",
+  "+test=channel +seed=5",
+  "+test=tables +seed=6",
+  "+test=backpressure +seed=7",
+  "+test=events +seed=8",
+  "+test=fullscale +seed=9",
+  "+test=reconfig +seed=10",
+  "+test=stream_break +seed=11",
+]
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"

@@ -646,6 +646,328 @@ module penpont_mkr_tb;
     if (apb_quiet >= QUIET_GRACE && apb_pready !== 1'b0) fail("apb_pready not low in reset");
   end
 
+`ifdef PENPONT_MKR_INTERNAL
+  // clock gates and overlap buffer
+  // These checks look inside the design through the probes of tb/penpont_mkr_internal.sv, so they are built
+  // only by the [[extra_bench]] of signoff/penpont_mkr.toml and run on the RTL and on every mutant, never on
+  // the netlists. The rules follow the gate enable table and the overlap buffer section of the specification,
+  // judged from what the bench drives and sees at the ports, with margins for the synchronizers.
+  import penpont_mkr_internal::*;
+
+  localparam logic [4:0] RF_SIDE = 5'b11111;
+  localparam logic [4:0] MEM_SIDE = 5'b11001;
+  localparam int HOLD_CYCLES = 16;
+  localparam int HOLD_ENTRY_CYCLES = 6;
+  localparam int RF_SETTLE_CYCLES = 80;
+  localparam int MEM_SETTLE_CYCLES = 48;
+  localparam int BRIDGE_SETTLE_CYCLES = 64;
+  localparam int DRAIN_TIMER_CYCLES = 64;
+  localparam int CHANNEL_SETTLE_CYCLES = 8;
+  // a stopped frame still goes through the window unit in full, then through the FFT and trace
+  localparam int PIPELINE_CYCLES = 2 * (N + N + 44);
+  // a record left in the ring is taken to reach the stream within this many clk_mem cycles
+  localparam int OFFER_CYCLES = 64;
+
+  logic [4:0] reset_n;
+  logic [4:0] reset_seen = '0;
+  real reset_fell_ns [5] = '{default: 0.0};
+  real reset_rose_ns [5] = '{default: 0.0};
+
+  assign reset_n = {rst_apb_n, rst_mem_n, rst_dig_n, rst_acq_n, rst_rf_n};
+
+  always @(reset_n) begin
+    for (int i = 0; i < 5; i++) begin
+      if (reset_n[i] === 1'b1 && reset_seen[i] !== 1'b1) reset_rose_ns[i] = $realtime;
+      if (reset_n[i] === 1'b0 && reset_seen[i] !== 1'b0) reset_fell_ns[i] = $realtime;
+    end
+    reset_seen = reset_n;
+  end
+
+  // the reset hold of a clock, sure to be on, or sure to be over
+  function automatic bit hold_on(logic [4:0] side, real period);
+    for (int i = 0; i < 5; i++) begin
+      if (!side[i]) continue;
+      if (reset_n[i] !== 1'b1 && $realtime >= reset_fell_ns[i] + HOLD_ENTRY_CYCLES * period) return 1'b1;
+      if (reset_n[i] === 1'b1 && reset_rose_ns[i] > 0.0 && $realtime <= reset_rose_ns[i] + HOLD_CYCLES * period)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit hold_over(logic [4:0] side, real period, int settle);
+    for (int i = 0; i < 5; i++)
+      if (side[i] && (reset_n[i] !== 1'b1 || $realtime < reset_rose_ns[i] + settle * period)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // clk_rf copy of RF_ON: 0 or 1 when sure, 2 while a change may be under way
+  bit rf_on_model = 1'b0;
+  int channel_before = 0;
+  int channel_after = 0;
+  real channel_from_ns = 0.0;
+  real channel_to_ns = 0.0;
+  real drain_from_ns = -1.0;
+  bit intake_armed = 1'b0;
+  real intake_armed_ns = 0.0;
+
+  function automatic int channel_state(real at);
+    if (at < channel_from_ns) return channel_before;
+    if (at >= channel_to_ns) return channel_after;
+    return 2;
+  endfunction
+
+  function automatic void channel_change(bit value, real settle_ns);
+    if (value == rf_on_model) return;
+    channel_before = channel_state($realtime);
+    channel_after = value;
+    channel_from_ns = $realtime;
+    channel_to_ns = $realtime + settle_ns;
+    rf_on_model = value;
+    if (value) begin
+      intake_armed = 1'b1;
+      intake_armed_ns = channel_to_ns;
+    end else begin
+      intake_armed = 1'b0;
+      drain_from_ns = channel_before == 1 ? $realtime : -1.0;
+    end
+  endfunction
+
+  function automatic bit draining();
+    if (drain_from_ns < 0.0 || $realtime > drain_from_ns + (DRAIN_TIMER_CYCLES - 4) * period_rf) return 1'b0;
+    for (int i = 0; i < 5; i++) if (reset_fell_ns[i] >= drain_from_ns) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // intake stops as the rst_rf_n assertion reaches the logic, and looks for a new stream start after the release
+  always @(negedge rst_rf_n) intake_armed = 1'b0;
+
+  always @(posedge rst_rf_n) begin
+    if (rf_on_model) begin
+      intake_armed = 1'b1;
+      intake_armed_ns = $realtime + CHANNEL_SETTLE_CYCLES * period_rf;
+    end
+  end
+
+  always @(negedge rst_apb_n) channel_change(1'b0, 4.0 * PERIOD_APB + CHANNEL_SETTLE_CYCLES * period_rf);
+
+  // bridge accesses into clk_rf
+  real bridge_last_ns = -1.0e9;
+
+  function automatic bit rf_bridge(logic [11:0] address, logic write);
+    return (address == REG_CFG_COMMIT && write) || (address >= 12'h110 && address < 12'h140) || address >= REG_WINDOW;
+  endfunction
+
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && rst_apb_n === 1'b1) begin
+      if (rf_bridge(apb_paddr, apb_pwrite)) bridge_last_ns = $realtime;
+      if (apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pslverr !== 1'b1 && apb_pwrite && apb_paddr == REG_CTRL)
+        channel_change(apb_pwdata[0], PERIOD_APB + CHANNEL_SETTLE_CYCLES * period_rf);
+    end
+  end
+
+  function automatic bit bridge_quiet();
+    return apb_psel !== 1'b1 && $realtime >= bridge_last_ns + PERIOD_APB + BRIDGE_SETTLE_CYCLES * period_rf;
+  endfunction
+
+  // samples at the port and the intake that the specification gives for them
+  localparam int HISTORY = 8;
+  localparam int NOT_TAKEN = 0;
+  localparam int MAYBE_TAKEN = 1;
+  localparam int TAKEN = 2;
+
+  longint port_edge = 0;
+  real last_sample_ns = -1.0e9;
+  logic [31:0] history_data [HISTORY];
+  int history_taken [HISTORY] = '{default: NOT_TAKEN};
+  int history_offset [HISTORY] = '{default: 0};
+  bit run_on = 1'b0;
+  bit run_sure = 1'b0;
+  int run_offset = 0;
+  int idle_armed = 0;
+  bit port_previous = 1'b0;
+
+  always @(posedge clk_rf) begin
+    bit valid;
+    int slot;
+    int channel;
+    valid = rf_iq_valid === 1'b1;
+    channel = channel_state($realtime);
+    port_edge++;
+    slot = int'(port_edge % HISTORY);
+    if (valid && channel != 0) last_sample_ns = $realtime;
+    if (run_on && (channel == 0 || reset_n[0] !== 1'b1 && $realtime >= reset_fell_ns[0] + HOLD_ENTRY_CYCLES * period_rf))
+      run_on = 1'b0;
+    if (run_on && (channel != 1 || reset_n[0] !== 1'b1)) run_sure = 1'b0;
+    if (valid) begin
+      if (run_on && !port_previous) begin
+        run_offset++;
+      end else if (run_on) begin
+        run_on = 1'b0;
+      end else if (intake_armed && idle_armed >= 2 && channel != 0 && reset_n[0] === 1'b1) begin
+        run_on = 1'b1;
+        run_sure = channel == 1 && $realtime >= reset_rose_ns[0] + RF_SETTLE_CYCLES * period_rf;
+        run_offset = 0;
+        intake_armed = 1'b0;
+      end
+      idle_armed = 0;
+    end else begin
+      if (!port_previous && run_on) run_on = 1'b0;
+      if (intake_armed && $realtime >= intake_armed_ns) idle_armed++;
+    end
+    history_data[slot] = rf_iq_data;
+    history_taken[slot] = !(valid && run_on) ? NOT_TAKEN : run_sure ? TAKEN : MAYBE_TAKEN;
+    history_offset[slot] = run_offset;
+    port_previous = valid;
+  end
+
+  // one overlap buffer write for each pair of samples taken, two cycles after the odd one
+  longint overlap_seen = 0;
+  longint overlap_checked = 0;
+  longint overlap_demanded = 0;
+
+  always @(negedge clk_rf) begin
+    int odd;
+    int even;
+    int writes;
+    bit possible;
+    bit demanded;
+    odd = int'((port_edge + HISTORY - 2) % HISTORY);
+    even = int'((port_edge + HISTORY - 4) % HISTORY);
+    writes = int'(overlap_writes - overlap_seen);
+    overlap_seen = overlap_writes;
+    possible = history_taken[odd] != NOT_TAKEN && history_taken[even] != NOT_TAKEN && history_offset[odd] % 2 == 1
+               && history_offset[even] == history_offset[odd] - 1;
+    demanded = possible && history_taken[odd] == TAKEN && history_taken[even] == TAKEN;
+    if (checking && port_edge > 4) begin
+      if (demanded) overlap_demanded++;
+      if (writes != 0 && !possible) begin
+        fail($sformatf("overlap buffer word %0d written with no pair of samples taken two cycles before", overlap_address));
+      end else if (writes != 0) begin
+        overlap_checked++;
+        if (overlap_address != 7'((history_offset[odd] % N) / 2))
+          fail($sformatf("samples %0d and %0d of the stream written to overlap word %0d, expected %0d",
+                         history_offset[even], history_offset[odd], overlap_address, (history_offset[odd] % N) / 2));
+        if (overlap_data !== {history_data[odd], history_data[even]})
+          fail($sformatf("overlap word %0d written with %016h, expected %08h%08h", overlap_address, overlap_data,
+                         history_data[odd], history_data[even]));
+      end else if (demanded) begin
+        fail($sformatf("samples %0d and %0d of the stream taken without an overlap buffer write",
+                       history_offset[even], history_offset[odd]));
+      end
+    end
+  end
+
+  // gated clock edges against the gate enable table
+  longint gate_seen [GATES] = '{default: 0};
+  bit gate_closed_reported [GATES] = '{default: 1'b0};
+  bit gate_open_reported [GATES] = '{default: 1'b0};
+  int gate_closed_cycles [GATES] = '{default: 0};
+  int gate_open_cycles [GATES] = '{default: 0};
+
+  function automatic int take_pulses(int gate);
+    int pulses;
+    pulses = int'(gate_edges[gate] - gate_seen[gate]);
+    gate_seen[gate] = gate_edges[gate];
+    return pulses;
+  endfunction
+
+  function automatic void judge_gate(int gate, int pulses, bit closed, bit open);
+    if (!checking) return;
+    if (closed) begin
+      gate_closed_cycles[gate]++;
+      if (pulses != 0 && !gate_closed_reported[gate])
+        fail($sformatf("gated clock of gate %s has an edge while the table holds the gate closed", GATE_NAME[gate]));
+      gate_closed_reported[gate] = pulses != 0;
+    end else begin
+      gate_closed_reported[gate] = 1'b0;
+    end
+    if (open) begin
+      gate_open_cycles[gate]++;
+      if (pulses != 1 && !gate_open_reported[gate])
+        fail($sformatf("gated clock of gate %s has %0d edges in a clock cycle in which the table holds the gate open",
+                       GATE_NAME[gate], pulses));
+      gate_open_reported[gate] = pulses != 1;
+    end else begin
+      gate_open_reported[gate] = 1'b0;
+    end
+  endfunction
+
+  bit trunk_known = 1'b0;
+  bit trunk_stopped = 1'b0;
+  int trunk_restarts = 0;
+
+  always @(negedge clk_rf) begin
+    int pulses [GATES];
+    bit quiet;
+    bit channel_on_sure;
+    bit hold;
+    for (int g = GATE_ROOT; g <= GATE_T; g++) pulses[g] = take_pulses(g);
+    quiet = !test_mode && hold_over(RF_SIDE, period_rf, RF_SETTLE_CYCLES) && bridge_quiet()
+            && $realtime >= last_sample_ns + PIPELINE_CYCLES * period_rf;
+    channel_on_sure = channel_state($realtime) == 1;
+    hold = hold_on(RF_SIDE, period_rf) || test_mode;
+    // the drain timer runs from the fall of the clk_rf copy
+    judge_gate(GATE_ROOT, pulses[GATE_ROOT], quiet && channel_state($realtime) == 0
+                          && $realtime >= channel_to_ns + DRAIN_TIMER_CYCLES * period_rf,
+               hold || channel_on_sure || draining());
+    judge_gate(GATE_A, pulses[GATE_A], quiet && channel_state($realtime) == 0, hold || channel_on_sure);
+    judge_gate(GATE_F, pulses[GATE_F], quiet, hold);
+    judge_gate(GATE_T, pulses[GATE_T], quiet && channel_state($realtime) == 0
+                       && $realtime >= channel_to_ns + DRAIN_TIMER_CYCLES * period_rf,
+               hold || channel_on_sure || draining());
+
+    // Every term of A, F and T is also a term of the root, and their enable registers run on the trunk, so
+    // they take a closing value at the trunk's last edge and hold it until the trunk's first edge after a stop.
+    if (checking && !test_mode && trunk_known && trunk_stopped && pulses[GATE_ROOT] != 0) begin
+      trunk_restarts++;
+      for (int g = GATE_A; g <= GATE_T; g++)
+        if (pulses[g] != 0)
+          fail($sformatf("gate %s has an edge at the first trunk edge after the root gate stopped", GATE_NAME[g]));
+    end
+    if (checking && pulses[GATE_ROOT] != 0) trunk_known = 1'b1;
+    trunk_stopped = pulses[GATE_ROOT] == 0;
+  end
+
+  // a record offered at the stream is a pending stream read
+  int offer_idle = 0;
+  bit offered [2] = '{1'b0, 1'b0};
+
+  always @(negedge clk_mem) begin
+    bit quiet;
+    quiet = !test_mode && hold_over(MEM_SIDE, PERIOD_MEM, MEM_SETTLE_CYCLES)
+            && $realtime >= last_sample_ns + PIPELINE_CYCLES * period_rf && offer_idle >= OFFER_CYCLES;
+    judge_gate(GATE_MEM, take_pulses(GATE_MEM), quiet, hold_on(MEM_SIDE, PERIOD_MEM) || test_mode || offered[1]);
+    offered[1] = offered[0];
+    offered[0] = rec_tvalid === 1'b1;
+    offer_idle = rec_tvalid === 1'b1 ? 0 : offer_idle + 1;
+  end
+
+  task automatic check_probes();
+    for (int g = 0; g < GATES; g++)
+      if (gate_probes[g] != 1) fail($sformatf("%0d probes on clock gate %s, expected 1", gate_probes[g], GATE_NAME[g]));
+    if (overlap_probes != 1) fail($sformatf("%0d probes on the overlap buffer, expected 1", overlap_probes));
+  endtask
+
+  task automatic report_internal();
+    string text;
+    text = "";
+    for (int g = 0; g < GATES; g++) begin
+      text = {text, $sformatf(" %s %0d/%0d", GATE_NAME[g], gate_closed_cycles[g], gate_open_cycles[g])};
+      if (gate_closed_cycles[g] == 0 || gate_open_cycles[g] == 0)
+        fail($sformatf("gate %s was never judged both closed and open", GATE_NAME[g]));
+    end
+    $display("clock gate cycles judged closed/open:%s, trunk restarts %0d", text, trunk_restarts);
+    if (trunk_restarts == 0) fail("the trunk never restarted after a stop");
+    $display("overlap buffer writes: %0d checked, %0d demanded", overlap_checked, overlap_demanded);
+  endtask
+`else
+  task automatic check_probes();
+  endtask
+
+  task automatic report_internal();
+  endtask
+`endif
+
   // expected records and triggers
   logic [255:0] expected_record [SEGMENTS][FRAMES];
   int trigger_frames [SEGMENTS] = '{default: 0};
@@ -791,6 +1113,7 @@ module penpont_mkr_tb;
     rst_mem_n = 1'b1;
     #(3.0 * random_fraction());
     rst_apb_n = 1'b1;
+    check_probes();
     #300.0;
     expect_register(REG_ID, ID_VALUE, '1, "ID");
   endtask
@@ -1046,6 +1369,12 @@ module penpont_mkr_tb;
     #300.0;
     expect_rf_counters_clear();
     expect_register(REG_STATUS, 32'h0, '1, "STATUS after rst_rf_n");
+
+    // on and off again with no stream, so that only the drain timer holds the root and T open
+    reg_write(REG_CTRL, 32'h1);
+    #300.0;
+    reg_write(REG_CTRL, 32'h0);
+    #300.0;
     plain_segment(4);
     expect_no_record(1000.0, "after segment 4");
 
@@ -1594,6 +1923,7 @@ module penpont_mkr_tb;
       default: fail({"unknown test ", test});
     endcase
     check_triggers();
+    report_internal();
     if (trigger_latency >= 0) $display("FIGURE trigger_latency_cycles %0d", trigger_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
