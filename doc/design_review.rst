@@ -112,7 +112,9 @@ First review
      - The trunk to gate T reaches 120 ps with no margin.
      - moderate
      - Each regional gate sits at the west edge of its region, and the trunk
-       is built and timed first.
+       is built and timed first. Superseded by the star trunk of the clock
+       distribution review below, which places the gates inside their
+       regions.
      - clock report at the first clock tree run
 
 Second review
@@ -169,6 +171,111 @@ Second review
      - A crossing reset ends the pending request on the clk_rf side and
        counts it in CNT_REC_LOST.
      - bench ``reset_all``
+
+Clock distribution review
+=========================
+
+The clk_rf trunk of run r10 missed every clk_rf target of the clock report
+(record r10c in ``runs/README.rst``). It was replaced by a star trunk with the
+gates inside their regions and a leaf-by-leaf balance of the trees
+(specification, section clk_rf distribution). The changed plan, its flow
+scripts and the first tree stage of run r11 were given to a reviewer who had
+no part in them. The cases and their dispositions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The first delay buffer of a leaf's chain took over the leaf's whole
+       cluster of up to 30 registers from the tree's BUFx8, which gives a
+       BUFx4 65 to 80 ps of slew at SS against the flow's 55 ps; the slew
+       repair ran before the balance only.
+     - blocking
+     - The chain goes ahead of the input of the leaf's own buffer, which
+       still drives the cluster. Registers on a trunk net or on a net that
+       also feeds the tree take the chain at their own pins. The slew repair
+       runs again after the balance.
+     - clock report; electrical check of the sign-off run
+   * - CR-2
+     - The enable registers' chains stood at their driver beside the root, so
+       the chain's last buffer drove 29 to 83 um of wire, and every chain was
+       stacked on one spot and legalized only after the timing repair.
+     - blocking
+     - Each chain is placed beside its loads, and the placement is legalized
+       and the parasitics estimated again before each measurement.
+     - clock report; placement check
+   * - CR-3
+     - Branch T, a single 83 um wire with about 20 ps left to the 120 ps
+       limit at the estimate, is routed with no non-default rule, against
+       the architecture note's trunk on M6 and M7.
+     - should fix
+     - Kept as a plain wire on the clock layers M4 to M7, because a
+       non-default rule could not be tried through detailed routing before
+       the sign-off run. The routed gate arrivals are judged by the clock
+       report with the routed SPEF, and the departure is stated in the
+       specification.
+     - clock report with the routed SPEF
+   * - CR-4
+     - The specification's stage table named the tree stage of run r11 but
+       gave figures that neither its log nor its sum agreed with.
+     - should fix
+     - The figures are taken from the clock report of the named run.
+     - specification, section clk_rf distribution
+   * - CR-5
+     - The port registers were aligned before the balance moved the mean, and
+       the scan port names were written with escaped brackets in a braced
+       list, so no scan port register was ever found (STA-0366).
+     - should fix
+     - The port registers are aligned after the balance and the second slew
+       repair, and the scan ports are named as the SDC names them.
+     - clocks check of the sign-off run (port skew)
+   * - CR-6
+     - DR-12 and the specification still placed each gate at the west edge
+       of its region, and the integration notes gave r10's clock pin load and
+       arrivals.
+     - should fix
+     - DR-12 is marked superseded, and the specification and the
+       integration notes follow the final run.
+     - this document; ``doc/integration.rst``
+   * - CR-7
+     - The margin of gate T, which covers the routing of branch T without a
+       non-default rule, was not stated.
+     - should fix
+     - The specification gives gate T's arrival against 120 ps at the
+       estimate and after routing.
+     - specification, section clk_rf distribution
+   * - CR-8
+     - The chains are cell delay while region T's far leaves carry the branch
+       wire, so at FF the chain-delayed leaves may come out 10 to 15 ps early
+       against T, which is hold exposure on paths into T.
+     - note
+     - Hold is repaired at SS and FF after the tree and at global route, and
+       signed off at both corners.
+     - slack check of the sign-off run
+   * - CR-9
+     - The tree builder skips the ungated clk_rf net (CTS-0105), so its 40
+       registers depend on the slew repair and the balance for their tree.
+     - note
+     - Left as it is and listed. The balance brings the ungated leaves into
+       the window with the others.
+     - clock report, group ungated
+   * - CR-10
+     - The Floorplan section's core and die sizes were those of run r04.
+     - note
+     - The section gives the frozen outline.
+     - specification, section Floorplan
+
+The review found the gate enable timing sound (the enables change while
+their gate's clock is high, with about 600 ps of setup margin) and the
+crossings unaffected, since every crossing is bounded with
+``-ignore_clock_latency``. It did not check routed parasitics, crosstalk or
+electromigration on the branch wires, or power by simulation.
 
 Surviving mutants
 =================

@@ -60,17 +60,17 @@ Clock gates
 
 clk_rf is built as a planned trunk. The root gate sits beside the clk_rf pin
 and stops the whole domain. The trunk carries the root's output east to three
-regional gates, each at the west edge of its region, with an ordinary tree
-below each.
+regional gates on the centre line, with an ordinary tree below each. Section
+clk_rf distribution gives the trunk's layout and budget.
 
 ======== ============================================ =========================
 gate     drives                                       enable register clocked by
 ======== ============================================ =========================
 root     the trunk                                    clk_rf (ungated)
-A        input unit, window unit, overlap buffer,     trunk
+A        input unit, window unit, overlap buffer,     its branch of the trunk
          window table
-F        FFT, delay lines, twiddle tables             trunk
-T        trace, alignment, record assembly, FIFO      trunk
+F        FFT, delay lines, twiddle tables             its branch of the trunk
+T        trace, alignment, record assembly, FIFO      its branch of the trunk
          read sides, bridge data registers
 mem      record banks, ring and stream registers      clk_mem (ungated)
 ======== ============================================ =========================
@@ -554,9 +554,14 @@ Floorplan
 
 The die is a 3:2 rectangle sized from 54% starting utilization over the
 synthesized cell area and the 4,234 um2 of macros. The first synthesis of
-the full design gives 61,743 cells and 7,980 um2 of cells (run r04), so the
-planned size is about 62,000 cells rather than 50,000, and the core is
-187.9 x 125.3 um inside a die of 194.4 x 129.6 um. Every macro has its signal
+the full design gave 61,743 cells (run r04), so the planned size is about
+62,000 cells rather than 50,000. At RTL freeze the synthesis gives 61,879
+cells and 8,123.5 um2 of cells, so (8,123.5 + 4,233.7) / 0.54 = 22,884 um2
+of core is needed, and the 3:2 core on the placement grid is
+184.68 x 123.12 um (22,738 um2, 54.3%). With margins of 3.24 um east and
+west and 2.16 um north and south for the pins and the power ring the die is
+191.16 x 127.44 um (24,361 um2), within the specification's goal of
+24,362 um2. Every macro has its signal
 pins on its west edge on M4 and its supplies as horizontal M4 stripes, so
 macros stand in R0, MY, MX or R180, where the M5 straps cross the stripes
 (DR-9), and face their pins toward the logic they serve.
@@ -574,8 +579,8 @@ north edge      twiddle tables unrotated above the first two multipliers;
 east edge       record banks in a north-east and a south-east pair, one R0
                 and one MY, facing a shared channel of bank logic; stream pins
                 and clk_mem between the pairs
-centre line     clk_rf trunk on M6 and M7 from the root gate to gates A, F
-                and T, each at the west edge of its region
+centre line     clk_rf root gate at the pin, its three branch buffers beside
+                it, gates A, F and T at 16%, 35% and 45% of the core width
 =============== ===============================================================
 
 The clk_rf insertion delay from the pin is at most 350 ps at every leaf and
@@ -584,6 +589,63 @@ and macro clock pins of each domain. The power grid has M1 rails, M2
 followpins, M5 and M6 straps and M7 straps that are the block's supply pins.
 Static IR drop is at most 3% per rail at the typical corner with 3 mW per
 macro. SLVT cells are at most 35% of cells.
+
+clk_rf distribution
+-------------------
+
+The regions overlap in the placement. Region A's registers lie mostly in the
+west third of the core, region F's across the south and centre, and region
+T's from the centre to the east edge, with the record banks. The latest
+regional gate must still be reached within 120 ps, and at SS the port driver
+and the root gate alone take about 60 ps of it, so the trunk is a star of one
+stage rather than a chain.
+
+The clk_rf pin drives the root gate and, beside it, the buffer of the ungated
+registers, so that the port net stays a few microns long. The root gate is
+the kit's eight-times clock gate and drives three branch buffers (BUFx16f)
+placed beside it. Each branch buffer drives one wire to its regional gate and
+to the gate's enable register beside it, and nothing else. The gates stand on
+the centre line at 16% (A), 35% (F) and 45% (T) of the core width, at the
+west side of the load centre of their regions (33, 68 and 125 um in run r10),
+as far east as the 120 ps budget allows for gate T. The regional gates are
+five-times cells, because each drives the root buffer of a tree of up to
+4,000 sinks. At SS with the flow's parasitic estimate the clock report of
+run r11b's tree stage gives:
+
+=============================== ======== ======== ========
+stage                           A        F        T
+=============================== ======== ======== ========
+pin to root gate                33.2 ps  33.2 ps  33.2 ps
+root gate                       28.8 ps  28.7 ps  28.7 ps
+branch buffer and wire          26.7 ps  33.7 ps  38.6 ps
+at the regional gate            88.7 ps  95.7 ps  100.5 ps
+=============================== ======== ======== ========
+
+Gate T keeps about 20 ps of the 120 ps at the estimate. That margin covers
+the routing of the branch wires, which are plain wires on the clock layers
+M4 to M7 rather than the architecture note's M6 and M7 trunk, because a
+non-default rule could not be tried through detailed routing before the
+sign-off run. The README's targets table gives the routed arrivals.
+
+The trees below the gates are built by the tree builder with 20 um leaf
+clusters, to no common latency. The sinks are then balanced leaf by leaf. A
+leaf is the group of registers on one net of a tree, one enable register, or
+one macro clock pin with the buffer in front of it. Every leaf whose mean
+arrival is earlier than 40 ps before the latest sink of the domain gets a
+chain of delay buffers (BUFx4, about 26 ps each at SS) ahead of the leaf's
+own buffer, placed beside it, so no sink is made later than the latest one
+of the unbalanced trees. Registers on a trunk net take the chain at their own
+pins. The spread within a leaf and half a delay buffer stay on top of the
+40 ps. In run r11b the balance put 132 delay buffers on 58 leaves, and the
+clock report gives the sinks at 269.0 to 315.6 ps at SS, a window of 46.6 ps
+against the 80 ps limit. The latest sink is set by the macro clock pins and
+by region T's tree (gate T at 100.5 ps, the gate and five buffer levels).
+
+The three enable registers of gates A, F and T are clocked from their
+branches and therefore get the longest chains to reach the window. The root
+gate's enable register is on the ungated buffer and is balanced with the
+other ungated registers. The enables then change while their gate's clock is
+high, so they cannot cut a pulse, and the setup budget below still holds.
 
 Gate enable budget
 ------------------

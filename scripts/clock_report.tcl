@@ -25,7 +25,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
 } else {
+  # the flow's estimate, with clock wires on M5 as the tree is routed from M4 up
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

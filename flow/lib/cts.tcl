@@ -21,9 +21,12 @@ lassign [build_rf_trunk] ungated_net trunk_nets
 detailed_placement
 foreach net $trunk_nets {
   set driver [net_driver $net]
-  [$driver getInst] setPlacementStatus FIRM
+  if {$driver ne ""} {
+    [$driver getInst] setPlacementStatus FIRM
+  }
   set_dont_touch [get_nets [$net getName]]
 }
+[[net_driver $ungated_net] getInst] setPlacementStatus FIRM
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_rf_trunk
@@ -86,15 +89,21 @@ foreach {iterm net} $macro_clocks {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_rf_ungated $ungated_net
 
 # timing repair against the SDC with port budgets that follow the tree
 set ::clock_tree_built 1
 read_constraints flow
 estimate_parasitics -placement
 
-# leaf slew and port register arrivals
+# leaf slew, the clk_rf leaves to one window, slew again after the delay chains, then the port registers
 source flow/$design/clock_repair.tcl
+repair_clock_slew
+estimate_parasitics -placement
+balance_rf_leaves
+repair_clock_slew
+estimate_parasitics -placement
+align_port_registers
+read_constraints flow
 estimate_parasitics -placement
 report_rf_trunk
 repair_timing -setup -setup_margin $setup_margin
