@@ -7,26 +7,27 @@ unless the row says otherwise; before the clock tree the clocks are ideal and
 hold is not repaired, so hold figures of those stages are left out. Area is the
 standard-cell area without macros.
 
-===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
-run   stage reached          cells        clk_rf    clk_rf    hold WNS overflow   DRC   area um2  record
-                                          WNS ps    TNS ps    ps
-===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
-r01   synthesis              60,503       n/a       n/a       n/a      n/a        n/a   8,228     r01-r02
-r02   global placement       61,805       -47.9     -310.8    n/a      n/a        n/a   9,052     r01-r02
-r03   clock tree             70,246       -0.2      -0.2      -197.7   n/a        n/a   n/a       r03
-r04   global placement       61,743 (1)   -62.7     -218.9    n/a      n/a        n/a   7,980 (1) r04
-r05   global placement       61,890 (1)   -11.4     -90.7     n/a      n/a        n/a   7,998 (1) r05
-r06   clock tree             61,890 (1)   -13.2     -17.7     9.3      n/a        n/a   n/a       r06
-r07   global route, repair   70,572       -0.001    n/a       10.0     not read   n/a   n/a       r07
-r08   detailed route, final  70,572       +22.2 (2) n/a       0.95 (2) n/a        0     n/a       r08
-r09   detailed route, final  69,889       +19.5 (3) n/a       -0.54 (3) none      116 (4) 9,880     r09
-r09e  ECO on r09 routing     69,889       see r09e  n/a       see r09e  n/a        n/a   9,880     r09e
-r10   detailed route, ECO    67,586       +18.0 (3) n/a       +5.85 (3) none      116 (4) 9,566     r10
-r10c  clock groups of r10    67,586       n/a       n/a       n/a       n/a        n/a   9,566     r10c
-r10g  GDS of r10 again      67,586       n/a       n/a       n/a       n/a        0 (5)  9,566     r10g
-r11   clock tree, new trunk  67,048       +0.45 (6) n/a       +10.0 (6) n/a        n/a   n/a       r11
-r11b  clock tree, reviewed   67,048       +0.45 (6) n/a       +10.0 (6) n/a        n/a   n/a       r11
-===== ====================== ============ ========= ========= ======== ========== ===== ========= =========
+==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
+run  stage reached         cells      clk_rf    clk_rf hold WNS  overflow DRC     area um2  record
+                                      WNS ps    TNS ps ps
+==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
+r01  synthesis             60,503     n/a       n/a    n/a       n/a      n/a     8,228     r01-r02
+r02  global placement      61,805     -47.9     -310.8 n/a       n/a      n/a     9,052     r01-r02
+r03  clock tree            70,246     -0.2      -0.2   -197.7    n/a      n/a     n/a       r03
+r04  global placement      61,743 (1) -62.7     -218.9 n/a       n/a      n/a     7,980 (1) r04
+r05  global placement      61,890 (1) -11.4     -90.7  n/a       n/a      n/a     7,998 (1) r05
+r06  clock tree            61,890 (1) -13.2     -17.7  9.3       n/a      n/a     n/a       r06
+r07  global route, repair  70,572     -0.001    n/a    10.0      not read n/a     n/a       r07
+r08  detailed route, final 70,572     +22.2 (2) n/a    0.95 (2)  n/a      0       n/a       r08
+r09  detailed route, final 69,889     +19.5 (3) n/a    -0.54 (3) none     116 (4) 9,880     r09
+r09e ECO on r09 routing    69,889     see r09e  n/a    see r09e  n/a      n/a     9,880     r09e
+r10  detailed route, ECO   67,586     +18.0 (3) n/a    +5.85 (3) none     116 (4) 9,566     r10
+r10c clock groups of r10   67,586     n/a       n/a    n/a       n/a      n/a     9,566     r10c
+r10g GDS of r10 again      67,586     n/a       n/a    n/a       n/a      0 (5)   9,566     r10g
+r11  clock tree, new trunk 67,048     +0.45 (6) n/a    +10.0 (6) n/a      n/a     n/a       r11
+r11b clock tree, reviewed  67,048     +0.45 (6) n/a    +10.0 (6) n/a      n/a     n/a       r11
+r12  clean checkout, all   67,491     +18.5 (3) n/a    +6.4 (3)  none     0 (5)   9,541     r12
+==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
 
 (1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
 (3) sign-off, worst over modes and corners. (4) M4.S.2 markers on the 52 of 260 windows that the DRC deck sampled.
@@ -631,3 +632,74 @@ checked about 111, and M4.S.2 edges of the pin geometry of 5 of the 11
 memories appear in their window reports.
 The final stage was not run through ``make``, and the complete sign-off was
 not run on the new GDS. ``build/penpont_mkr`` still holds r10's first GDS.
+
+r12, ``make signoff`` from a clean checkout
+-------------------------------------------
+
+Run r12 is ``make signoff THREADS=12`` in a fresh clone of commit
+``4880dc1`` with no build folder: synthesis through GDS and views, then
+``scripts/signoff.sh``. It is the first routed run of the star trunk and the
+leaf balance, of the RTL change to ``record_busy`` (``acb0b84``), of the scan
+swap that leaves out all 120 synchronizer flops, and of the GDS with empty
+memory cells. Stage times from ``stage_times.txt``:
+
+.. code-block:: text
+
+   synth 85 s, floorplan 95 s, place 476 s, cts 515 s, route 3320 s,
+   eco 275 s, final 115 s, views 199 s (12 threads)
+   == sign-off, every group in both modes: pass, 1837 s
+   SIGNOFF PASS penpont_mkr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   == scan shift through every chain of the routed netlist: pass, 811 s
+   == idle-to-full standard-cell power ratio: pass, 612 s
+   11 passed, 0 failed
+
+The sign-off ran in the clone, where no lock folder lies beside the project,
+so its lock check had nothing to compare. Every own script passed: the
+model, the FFT and trace unit benches, the four-state reset simulation, the
+scan shift (11,088 bits through eight chains, no mismatch), the clock report
+at SS, TT and FF with the routed SPEF (10 of 10 items each), the SLVT share
+(1.4%) and the power ratio (4.41%). The DRC run had 17,316 markers in 15
+rules that stock blocks break too and judged none.
+
+====================== ======== ======== ======
+item                   r10      r12      limit
+====================== ======== ======== ======
+clk_rf gate A, SS      126.9 ps 85.3 ps  120 ps
+clk_rf gate F, SS      153.2 ps 93.7 ps  120 ps
+clk_rf gate T, SS      207.9 ps 98.3 ps  120 ps
+clk_rf latest leaf, SS 421.5 ps 303.7 ps 350 ps
+clk_rf skew, SS        294.6 ps 51.3 ps  80 ps
+clk_rf skew, TT        214.6 ps 41.1 ps  80 ps
+clk_rf skew, FF        170.0 ps 35.4 ps  80 ps
+clk_mem skew, SS       54.1 ps  61.2 ps  80 ps
+setup slack, worst     +18.0 ps +18.5 ps 0
+hold slack, worst      +5.8 ps  +6.4 ps  0
+DRC judged markers     116      0        0
+power, workload        62.2 mW  61.9 mW
+idle to full power     4.21%    4.41%    15%
+scan cells             10,540   10,440
+placed cells           67,586   67,491
+verdict                OPEN     PASS     PASS
+====================== ======== ======== ======
+
+The clock report is ``runs/r12_clock_report.txt``, the worst path of each
+mode and corner ``runs/r12_worst_paths.txt``, the scan shift and power ratio
+lines ``runs/r12_scan_shift.txt`` and ``runs/r12_power_ratio.txt``.
+
+r12 release, ``signoff run --release``
+--------------------------------------
+
+``signoff run signoff/penpont_mkr.toml -D build=<r12 build> --release``
+from the project's checkout, where the lock is compared, on r12's database:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS penpont_mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the mutants and coverage count the design's own bench alone:
+27 of 30 mutants (bar 26) and 19 of 20 in control logic (bar 14), 99.5% of
+lines and 99.2% of branches. ``runs/signoff.csv`` still holds the figures
+of r10, against which the record check compares, because a release run
+cannot write it.
