@@ -625,7 +625,9 @@ Gate T keeps about 20 ps of the 120 ps at the estimate. That margin covers
 the routing of the branch wires, which are plain wires on the clock layers
 M4 to M7 rather than the architecture note's M6 and M7 trunk, because a
 non-default rule could not be tried through detailed routing before the
-sign-off run. The README's targets table gives the routed arrivals.
+sign-off run. With the routed parasitics of run r12 the gates are reached at
+31.5 (root), 85.3 (A), 93.7 (F) and 98.3 ps (T) at SS, so gate T keeps
+21.7 ps (``runs/r12_clock_report.txt``).
 
 The trees below the gates are built by the tree builder with 20 um leaf
 clusters, to no common latency. The sinks are then balanced leaf by leaf. A
@@ -640,6 +642,8 @@ pins. The spread within a leaf and half a delay buffer stay on top of the
 clock report gives the sinks at 269.0 to 315.6 ps at SS, a window of 46.6 ps
 against the 80 ps limit. The latest sink is set by the macro clock pins and
 by region T's tree (gate T at 100.5 ps, the gate and five buffer levels).
+After routing, run r12 gives the clk_rf sinks at SS a latest arrival of
+303.7 ps and a skew of 51.3 ps, 41.1 ps at TT and 35.4 ps at FF.
 
 The three enable registers of gates A, F and T are clocked from their
 branches and therefore get the longest chains to reach the window. The root

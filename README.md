@@ -9,113 +9,145 @@ the frame, raises an RF trigger on a marker threshold and keeps a 256-frame
 history of 256-bit records that is read over AXI4-Stream. It is one flat block,
 `penpont_mkr`, in ASAP7 at 1.0625 GHz (SS 0.63 V 100 C), with 11 SRAM macros.
 
-![Routed layout](doc/images/penpont_mkr_routed.png)
+<img src="doc/images/penpont_mkr_units.png" alt="Routed layout by unit" width="600">
 
-Routed layout of run r10 (see [runs](runs/README.rst)): overlap buffer and
-window table on the west edge, delay lines on the south edge, twiddle tables
-on the north edge, record banks in two pairs on the east edge, M5 to M7 power
-straps with denser M5 straps over the macros. The routing usage per 5 um tile
-and layer is in
+Routed layout of run r12, standard cells coloured by unit, memories outlined
+and named, and the clk_rf root gate, its branch buffers and gates A, F and T
+marked (`scripts/unit_picture.py`). The routing usage per 5 um tile and layer
+of the same run is in
 [doc/images/penpont_mkr_congestion.png](doc/images/penpont_mkr_congestion.png)
-(no tile over 62%), and the placed layout of run r05 in
-[doc/images/penpont_mkr_place.png](doc/images/penpont_mkr_place.png).
+(worst tile 57% on M3, none over 80%).
 
-**Status: not signed off.** The complete `signoff run` in both modes and at
-every corner on the routed GDS of run r10 (flow of commit `cde0769`, RTL of
-the freeze below) ended `SIGNOFF OPEN`: 27 checks passed and the one open
-item is DRC rule M4.S.2, whose markers all lie inside the kit's own macro
-abstracts and stand as a `tool:` row in `signoff/pending`. Timing, clocks,
-electrical rules, IR drop, routing, LVS, equivalence and the bench on every
-netlist pass. The project's own scripts pass except the clk_rf tree's own
-insertion and skew targets. The figures below come from run r10 unless the
-table names another run.
+**Status: signed off.** Run r12, `make signoff THREADS=12` from a fresh clone
+of commit `4880dc1` with no build folder, ended `SIGNOFF PASS` (28 checks
+passed, six not applicable) and all 11 of the project's own scripts passed.
+The release run, `signoff run signoff/penpont_mkr.toml --release` on r12's
+database from the project's checkout, ended `SIGNOFF PASS` with 29 checks
+passed, the lock included. `signoff/pending` is empty. The figures below come
+from run r12 (records in [runs/README.rst](runs/README.rst)).
+
+## Targets and results
+
+| target | limit | result | run |
+|---|---|---|---|
+| frame period, sustained run | 256 clk_rf cycles | 256 | r12 sign-off, bench `workload` |
+| RF trigger latency | N + 44 = 300 cycles | 295, the same for every frame | r12 sign-off, bench `workload` |
+| bench runs on RTL, synthesized and final netlists | all pass | bench 18 of 18 items (11 runs, and the same runs with probes); gatesim 22 of 22 | r12 sign-off |
+| line and branch coverage | 90% | 99.5% lines, 99.2% branches | r12 sign-off |
+| mutants, all modules | 26 of 30 | 27 of 30 by the design's bench, 30 of 30 with the probes | r12 sign-off |
+| mutants, control logic | 14 of 20 | 19 of 20 by the design's bench, 20 of 20 with the probes | r12 sign-off |
+| equivalence, RTL match, crossings, structure | pass | pass | r12 sign-off |
+| cells at synthesis | about 50,000 planned | 62,162 (plan corrected to about 62,000) | r12 sign-off |
+| placed cells | | 67,491 | r12, `scripts/cell_share.tcl` |
+| die area | at most 24,362 um2 | 24,361 um2 (191.16 x 127.44 um) | r12 sign-off |
+| starting utilization | 54% | 54.3%, 60.6% after routing | r12 |
+| setup, both modes, every corner | no violation | +18.5 ps (func, SS) | r12 sign-off |
+| hold, both modes, every corner | no violation | +6.4 ps (FF) | r12 sign-off |
+| port skew | 5% of the period | pass | r12 sign-off |
+| slew, capacitance, fanout, clock slew | Liberty, SDC and 60 ps at TT | pass | r12 sign-off |
+| static IR drop | 3% per rail | 2.61% worst (VSS) | r12 sign-off |
+| routing, LVS, placement, grid, macros | pass | pass | r12 sign-off |
+| DRC | no class beyond a stock block's | pass, no judged marker | r12 sign-off |
+| power, workload | reported | 61.9 mW (47.2 mW of it memories, estimate) | r12 sign-off |
+| clk_rf insertion at gates root, A, F, T | 120 ps | 31.5, 85.3, 93.7, 98.3 ps at SS | r12, `scripts/clock_report.tcl` |
+| clk_rf insertion at the latest leaf | 350 ps | 303.7 ps at SS, 225.5 at TT, 182.4 at FF | r12, `scripts/clock_report.tcl` |
+| skew per domain | 80 ps | rf 51.3 at SS, 41.1 at TT, 35.4 at FF; acq 17.0, dig 10.1, mem 61.2, pclk 8.2 at SS | r12, `scripts/clock_report.tcl` |
+| SLVT share | 35% of cells | 1.4% | r12, `scripts/cell_share.tcl` |
+| idle to full standard-cell power | 15% | 4.41% (1.573 against 35.643 mW, TT) | r12, `scripts/power_ratio.sh` |
+| scan shift through every chain | no mismatch | 8 of 8 chains, routed netlist, 11,088 bits | r12, `scripts/scan_shift.sh` |
+| four-state reset simulation | no unknown control output | pass | r12, `scripts/reset_sim.sh` |
+
+The clock report at every corner is
+[runs/r12_clock_report.txt](runs/r12_clock_report.txt), and the worst setup
+and hold path of each mode and corner is
+[runs/r12_worst_paths.txt](runs/r12_worst_paths.txt).
 
 ## RTL freeze
 
-The RTL is frozen at commit `2861caa`: no file under `rtl/`, `models/` or
-`design.json` has changed since, and every routed run is of that RTL. From
-then on an RTL change needs a reason from a report, a review or a failing
-test. The die outline that 54% starting utilization gives from the final
-synthesized area (8,123.5 um2 of cells and 4,233.7 um2 of macros, 61,879
-cells) is:
+The RTL was frozen at commit `2861caa`. One change has been made since, in
+commit `acb0b84`, for a failing test: the bench's check of the gate enable
+table found that the record unit's busy flag held gates root and T open with
+the channel off after a stop that discarded a frame, and `record_busy` no
+longer counts held results (doc/design_review.rst, section Surviving
+mutants). The die outline that 54% starting utilization gives from the
+synthesized area at the freeze (8,123.5 um2 of cells and 4,233.7 um2 of
+macros) is:
 
 | item | width um | height um | area um2 |
 |---|---|---|---|
 | core | 184.68 | 123.12 | 22,738 |
 | die (die_area_um2) | 191.16 | 127.44 | 24,361 |
 
-## Targets and results
+## Open items and weaknesses
 
-| target | limit | result | run |
-|---|---|---|---|
-| frame period, sustained run | 256 clk_rf cycles | 256 | r10 sign-off, bench `workload` |
-| RF trigger latency | N + 44 = 300 cycles | 295, the same for every frame | r10 sign-off, bench `workload` |
-| bench runs on RTL, synthesized and final netlists | all pass | 11 of 11; gatesim 22 of 22 | r10 sign-off |
-| line and branch coverage | 90% | 99.5% lines, 99.2% branches | r10 sign-off |
-| mutants, all modules | 26 of 30 | 27 of 30 | r10 sign-off |
-| mutants, control logic | 14 of 20 | 19 of 20 | r10 sign-off |
-| equivalence, RTL match, crossings, structure | pass | pass | r10 sign-off |
-| cells at synthesis | about 50,000 planned | 61,879 (plan corrected to about 62,000) | r10 sign-off |
-| placed cells | | 67,586 | r10, `scripts/cell_share.tcl` |
-| starting utilization | 54% | 54%, outline as above | r10 floorplan |
-| setup, both modes, every corner | no violation | +18.0 ps (func, SS) | r10 sign-off |
-| hold, both modes, every corner | no violation | +5.8 ps (FF) | r10 sign-off |
-| port skew | 5% of the period | 26.8 ps worst | r10 sign-off |
-| clock slew at TT | 60 ps | 43.9 ps worst | r10 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | r10 sign-off |
-| static IR drop | 3% per rail | 2.61% worst (18.3 mV) | r10 sign-off |
-| routing, LVS, placement, grid, macros | pass | pass | r10 sign-off |
-| DRC | no class beyond a stock block's | M4.S.2 inside the kit's macro abstracts, 116 markers (open, `tool:`) | r10 sign-off |
-| power, workload | reported | 62.2 mW | r10 sign-off |
-| clk_rf insertion at regional gates | 120 ps | root 45, A 127, F 153, T 208 ps at SS; T 144 ps at TT; FF passes | r10, `scripts/clock_report.tcl` |
-| clk_rf insertion at leaves | 350 ps | 422 ps at SS, 296 at TT, 226 at FF | r10, `scripts/clock_report.tcl` |
-| skew per domain | 80 ps | rf 295 at SS, 215 at TT, 170 at FF; acq 19, dig 19, mem 54, pclk 11 at SS | r10, `scripts/clock_report.tcl` |
-| SLVT share | 35% of cells | 1.3% | r10, `scripts/cell_share.tcl` |
-| idle to full standard-cell power | 15% | 4.21% (1.500 against 35.642 mW, TT) | r10, `scripts/power_ratio.sh` |
-| scan shift through every chain | no mismatch | 8 of 8 chains, routed netlist, 11,020 bits | r10, `scripts/scan_shift.sh` |
-| four-state reset simulation | no unknown control output | 28 passed | `scripts/reset_sim.sh` |
-
-## Open items
-
-- DRC M4.S.2: all 116 markers lie inside the kit's own macro abstracts,
-  where a 24 nm M4 signal pin stands 24 nm from a supply stripe of the same
-  macro. No routing of the block takes part. It stands as a `tool:` row in
-  `signoff/pending`. The deck sampled 52 of 260 windows, so other windows
-  were not checked.
-- The clk_rf tree misses its own targets: gates A, F and T at 127, 153 and
-  208 ps against 120 and the latest leaf at 422 ps against 350 at SS, and
-  295 ps of skew at SS against 80. These stand in `signoff/pending` under
-  keys without a colon. Sign-off's own clock checks (port skew, clock slew)
-  pass.
-- Four mutants survive (6, 20, 26, 103). Each changes only power, a latency
-  that the specification leaves free, or an overlap-buffer word that is never
-  read before it is written again, so no port-level test can see them. This
-  is a listed weakness of the bench.
-- The idle-to-full power ratio comes from zero-delay simulation, so glitch
-  power is not counted, and the idle run loads no tables. Each run is one
-  window of 2,048 clk_rf cycles with one seed.
+- The probes that catch mutants 6, 20, 26 and 103 run in an extra bench on
+  the RTL only, because the design's bench must see the ports alone to run
+  on the netlists. A release counts the design's bench, which catches 27 of
+  30 and 19 of 20.
+- That the alignment unit's busy flag covers held trace results, which the
+  `record_busy` change relies on, rests on reading the RTL and on the bench;
+  no assertion checks it.
+- The DRC deck checks 52 of the die's 260 windows in each draw. Three draws
+  on r10's routing with the new GDS found no judged marker; r12 was checked
+  in its default draw only.
+- The memories' timing views are typical only, so slack through a macro,
+  the macro power, the IR drop and the block's Liberty views are estimates.
+  The GDS holds the memories as empty cells.
+- The kit has no LVS deck: LVS traced metal and vias to the cells' pins and
+  extracted no device. One RC rule set serves every corner.
+- Power comes from zero-delay simulation, so glitch power is not counted.
+  The power ratio uses one window of 2,048 clk_rf cycles and one seed per
+  run, and the idle run loads no tables.
 - The crossings check verifies structure only. Gray coding, pulse widths and
-  data stability rest on the bench, and the STATUS copies of `cfg_window` and
-  `cfg_pending` cross as plain bits that settle before the next transfer.
-- `make signoff` has not been run end to end from a clean checkout. Run r10
-  was built by `make views` from committed files through every stage, and a
-  `make views` at commit `cde0769` on its build reran nothing.
+  data stability rest on the bench.
+- The tree builder skips the ungated clk_rf net, whose 40 registers are
+  brought into the window by the slew repair and the balance (design review
+  CR-9). The branch wires are routed without a non-default rule (CR-3).
+- The capture mode of scan (`test_mode` at 1, `scan_en` at 0) is not
+  constrained, and no test patterns are handed over.
+- `runs/signoff.csv` holds the figures of run r10, against which the record
+  check of r12 and of the release compared, because a release run cannot
+  write the record.
 
 ## Hand-off
 
 `make views` builds every hand-off item from the committed files into
-`build/penpont_mkr/`. None of them is committed, since they are generated.
+`build/penpont_mkr/`. The final stage writes the database, DEF, netlist, SPEF
+and GDS, and the views stage writes the LEF and the two Liberty views. None of
+them is committed, since they are generated. The kit's memory macros have typical-only timing views and
+abstracts without layout, so every figure that rests on them is an estimate.
+Pins, supplies, clocks, budgets, resets and scan are described in
+[doc/integration.rst](doc/integration.rst).
 
-| item | file |
+| item | file | used for | estimates and caveats |
+|---|---|---|---|
+| GDS | `build/penpont_mkr/6_final.gds` | layout of the block for the chip's stream-out | the 11 memories are empty cells named after their masters, to be replaced by the memories' layouts |
+| netlist | `build/penpont_mkr/6_final.v` (synthesized: `1_synth.v`) | chip netlist, gate-level simulation | the memories are instances of the kit masters, simulated with the project's own models in `models/macros/` |
+| SPEF | `build/penpont_mkr/6_final.spef` | parasitics of the block for chip timing | no, but one extraction with the kit's rule set serves SS, TT and FF |
+| LEF | `build/penpont_mkr/penpont_mkr.lef` | abstract for placement and routing, pins on M4 and M5, supplies on M7, M1 to M7 obstructed | no |
+| Liberty SS | `build/penpont_mkr/penpont_mkr_ss.lib` | timing model at SS 0.63 V 100 C, functional mode | yes, on every arc through a memory |
+| Liberty FF | `build/penpont_mkr/penpont_mkr_ff.lib` | timing model at FF 0.77 V 0 C, functional mode | yes, on every arc through a memory |
+| SDC, functional mode | `constraints/penpont_mkr_func.sdc` | block constraints, `scan_en` and `test_mode` at 0 | its memory derates (1.595 late at SS, 0.648 early at FF) stand in for missing corner views |
+| SDC, scan shift mode | `constraints/penpont_mkr_shift.sdc` | block constraints, every clock at 100 MHz, `scan_en` and `test_mode` at 1 | as the functional mode |
+| clock report | `runs/r12_clock_report.txt`, from `scripts/clock_report.tcl` | insertion and skew per domain at SS, TT and FF | no, apart from the memory clock pins' typical-only loads |
+| worst paths | `runs/r12_worst_paths.txt` | worst setup and hold path per mode and corner | slack of paths through a memory |
+| power | `runs/r12_power_ratio.txt`, `power_mw` in `runs/signoff.csv` | standby 1.573 mW and full load 35.643 mW of standard cells (4.41%), 61.9 mW for the block (TT, run r12) | yes, 47.2 mW of the 61.9 mW are the memories' typical-only views, and all activity is from zero-delay simulation |
+
+The chip team's reference for pins, supplies, clocks, budgets, resets, scan,
+power and macros is [doc/integration.rst](doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 of `penpont_mkr` is the commit tagged `v1.0`. Its design, flow
+and constraints are those of commit `4880dc1`, from which run r12 rebuilt
+every view; the later commits add records, documents and pictures only.
+
+| item | result |
 |---|---|
-| GDS | `build/penpont_mkr/6_final.gds` |
-| netlist | `build/penpont_mkr/6_final.v` (synthesized: `1_synth.v`) |
-| parasitics | `build/penpont_mkr/6_final.spef` |
-| abstract and timing views | `build/penpont_mkr/penpont_mkr.lef`, `penpont_mkr_ss.lib`, `penpont_mkr_ff.lib` |
-| SDC, functional and scan shift modes | `constraints/penpont_mkr_func.sdc`, `constraints/penpont_mkr_shift.sdc` |
-| clock report | `runs/r10_clock_report.txt`, from `scripts/clock_report.tcl` |
-| worst paths per mode and corner | `runs/r10_worst_paths.txt` |
-| idle-to-full power | 4.21%, from `scripts/power_ratio.sh` on the r10 netlist (`runs/r10_power_ratio.txt`) |
+| `make signoff` from a clean checkout (run r12) | `SIGNOFF PASS`, 28 passed; own scripts 11 passed, 0 failed |
+| `signoff run ... --release` on r12's database | `SIGNOFF PASS`, 29 passed |
+| closed | every target of the specification's limits, the clk_rf targets of the clock report, DRC with the memories as black boxes, the four surviving mutants (by the probes), scan stitching without synchronizers |
+| open | the items of the section above |
 
 ## Layout of the repository
 
@@ -128,9 +160,9 @@ cells) is:
 | `tests/` | case generators and the generated cases in `tests/cases/` |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the Tcl flow: stage scripts in `flow/lib/`, block files in `flow/penpont_mkr/` |
-| `scripts/` | the project's own checks (floorplan, clock report, cell share, power ratio, congestion map, reset and scan simulations) |
+| `scripts/` | the project's own checks (floorplan, clock report, cell share, power ratio, congestion map, reset and scan simulations) and the pin table and unit picture generators |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface manual, unit interfaces, design review |
+| `doc/` | specification, interface manual, unit interfaces, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
 
 ## Tools
