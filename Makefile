@@ -33,7 +33,7 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(T
 stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan FORCE
+.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src FORCE
 all: views
 
 synth: $(BUILD)/1_synth.v
@@ -94,5 +94,24 @@ $(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(LOAD) $(SDC) flow/lib
 
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# release 1.1: the trigger edge ECO on release 1.0's final database
+EDGE := build/$(DESIGN)_edge
+EDGE_PATCHES := rtl model bench cases
+EDGE_SOURCES := $(sort $(wildcard rtl/* tb/*.sv tests/*.py tests/cases/*/* model/*.py models/macros/*)) design.json \
+  $(addprefix eco/trig_edge/,$(addsuffix .patch,$(EDGE_PATCHES)))
+
+# the release 1.0 sources are copied and patched; rtl/, tb/ and tests/ keep release 1.0
+edge-src: $(EDGE)/src/applied
+$(EDGE)/src.hash: FORCE
+	@mkdir -p $(EDGE); $(call stamp,$@,$(EDGE_SOURCES))
+$(EDGE)/src/applied: $(EDGE)/src.hash
+	rm -rf $(EDGE)/src
+	mkdir -p $(EDGE)/src
+	cp -r rtl tb tests model models design.json $(EDGE)/src/
+	for patch in $(EDGE_PATCHES); do \
+	  [ ! -s eco/trig_edge/$$patch.patch ] || patch -p1 -s -d $(EDGE)/src < eco/trig_edge/$$patch.patch; \
+	done
+	touch $@
 
 FORCE:

@@ -322,7 +322,11 @@ RF trigger
 When any flag of a frame is set, ``rf_trig`` is high for one cycle and
 ``rf_trig_marker`` carries the frame's five flags in that cycle. Both are 0 in
 all other cycles. The flags are defined in the specification, section Peak
-and markers.
+and markers. Each point triggers in level mode, in every frame in which it is
+over its threshold, or from release 1.1 in edge mode (TRIG_EDGE set), only in
+a frame in which it is over and was not over in the previous frame of the
+same stream. Points in the two modes can be mixed. The record of a frame
+carries the same flags as its pulse.
 
 The pulse comes L_trig cycles after the frame's last sample is taken. L_trig is
 counted from the edge that takes the last sample to the edge that registers
@@ -509,11 +513,13 @@ Bits outside a register's field read 0 and are ignored on write. The column
      - window number, staged (specification, section Window)
    * - 0x024
      - CFG_TRIG_EN
-     - 4:0
+     - 9:0
      - RW
      - 0
      - pclk
-     - trigger enable of points 0 to 4 in bits 0 to 4, staged
+     - trigger enable of points 0 to 4 in bits 0 to 4 (TRIG_EN) and their
+       edge mode in bits 5 to 9 (TRIG_EDGE), staged. Release 1.0 has bits
+       4:0 only, and its bits 9:5 read 0 and ignore writes
    * - 0x028
      - CFG_COMMIT
      - none
@@ -689,8 +695,8 @@ in the first record whose frame used a newly loaded snapshot.
 The commit write completes when clk_rf has taken the snapshot. A further
 commit waits until both units have loaded the previous snapshot.
 
-The reset configuration is window 0, all triggers disabled, markers at
-frequency 0 and thresholds of 0. The staging registers return to it with
+The reset configuration is window 0, all triggers disabled and in level
+mode, markers at frequency 0 and thresholds of 0. The staging registers return to it with
 rst_apb_n, and the window and trace units with rst_rf_n, which also clears a
 snapshot that has not been loaded. Software commits again after rst_rf_n to
 restore its configuration, because the staging registers keep their values.
@@ -783,7 +789,9 @@ before a reset reaches the logic behind a port may be lost.
    * - rst_rf_n
      - Frames in flight, queued events and any record not yet acknowledged by
        clk_mem are lost, with no record and no trigger. The clk_rf counters
-       and STATUS are cleared. The pclk registers keep their values. With the
+       and STATUS are cleared, and so is the over state of the edge mode
+       (release 1.1), so the first frame after the release is judged as the
+       first of a stream. The pclk registers keep their values. With the
        channel on, the input unit waits for a new stream start, which has the
        timestamp START_TS again.
        Records in the ring and in the output register are kept and sent.
@@ -881,6 +889,20 @@ resource, or states that their order is free.
        does (specification, section Placement). The links keep taking events
        because RF_ON is still set, and the alignment unit counts them as
        missed or ahead.
+   * - A commit that changes TRIG_EDGE or a threshold while frames run
+       (release 1.1)
+     - The over state is not cleared. The first frame under the new snapshot
+       is judged with its own threshold and mode, and compared with the over
+       state that the previous frame had under the old threshold. A point
+       switched from level to edge mode while a tone stays over therefore
+       gives no flag in that frame, and one switched while under gives a flag
+       in the first frame in which it is over.
+   * - A switch-off and on, a stream break or rst_rf_n while a point is over
+       (release 1.1)
+     - The frames of the old stream that drain are judged in order as usual.
+       The first frame of the next stream is judged as if no point had been
+       over before it, so a point in edge mode that is over there is
+       flagged.
    * - Equal peak levels
      - The peak search starts with the first bin in output order (bin 0) and
        moves only to a strictly greater level, so of equal levels the bin

@@ -372,9 +372,46 @@ and captures bin f mod N.
 The peak is the bin with the greatest level, with equal levels resolved as the
 Penpont-MKR interface manual, section Contention and ordering, gives.
 
-Flag i of a frame is set when trigger enable i is set and the level of point
-i is at least threshold i. The flags leave as the RF trigger given in the
-Penpont-MKR interface manual, section RF trigger.
+Point i is over in a frame when its level is at least threshold i. Each point
+has a trigger enable and, from release 1.1, a trigger mode (TRIG_EDGE i).
+Release 1.0 has the level mode alone.
+
+======= ==================================================================
+mode    flag i of a frame is set when
+======= ==================================================================
+level   trigger enable i is set and point i is over
+edge    trigger enable i is set, point i is over, and point i was not over
+        in the previous frame of the same stream
+======= ==================================================================
+
+The previous frame is the one whose first sample came N/2 samples earlier in
+the same stream. The first frame of a stream has none, and is judged as if
+every point had not been over before it. A steady tone over the threshold
+therefore gives one flag in edge mode, in the first frame in which it is
+over, and a tone that falls below the threshold and rises again gives one
+flag at each rise.
+
+The trace unit keeps the over state of all five points from the last frame
+that it decided, whether a point is enabled or not. rst_rf_n clears it. Each
+frame is judged with the enable, mode and threshold of its own snapshot
+(section Registers), and a commit does not clear the state, so the first
+frame under a new snapshot is compared with the over state that the previous
+frame had under its own threshold. With every TRIG_EDGE bit at 0 the flags,
+the RF trigger and the records are exactly those of release 1.0.
+
+The trace unit recognises the first frame of a stream by its tag. When the
+alignment unit opens a frame while no stream is running, the trace unit
+takes that frame's tag and marks it pending. The frame decided with that tag
+while the mark is pending is the first of its stream, and its decision
+clears the mark, so that a tag that recurs after 2^16 frames is not taken
+for a first frame. Frames that a stop cuts off are decided in the trace unit
+like others, and the alignment unit drops their pulse. They update the over
+state, but they are always the last frames of their stream, and the next
+frame decided is the first of a new one.
+
+The flags leave as the RF trigger given in the Penpont-MKR interface manual,
+section RF trigger, and are written to record bits 76 to 72. The edge mode
+adds no cycle to the RF trigger latency or to the frame period.
 
 Phase
 -----
