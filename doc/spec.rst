@@ -401,13 +401,14 @@ the RF trigger and the records are exactly those of release 1.0.
 
 The trace unit recognises the first frame of a stream by its tag. When the
 alignment unit opens a frame while no stream is running, the trace unit
-takes that frame's tag and marks it pending. The frame decided with that tag
-while the mark is pending is the first of its stream, and its decision
-clears the mark, so that a tag that recurs after 2^16 frames is not taken
-for a first frame. Frames that a stop cuts off are decided in the trace unit
-like others, and the alignment unit drops their pulse. They update the over
-state, but they are always the last frames of their stream, and the next
-frame decided is the first of a new one.
+takes that frame's tag and marks it pending. The frame whose last bin reaches
+the trace unit with that tag while the mark is pending is the first of its
+stream. That bin clears the mark, so that a tag that recurs after 2^16 frames
+is not taken for a first frame, and a register beside the flags holds the
+result until the frame is decided. Frames that a stop cuts off run through
+the trace unit like others, and the alignment unit drops their pulse. They
+update the over state, but they are always the last frames of their stream,
+and the next frame decided is the first of a new one.
 
 The flags leave as the RF trigger given in the Penpont-MKR interface manual,
 section RF trigger, and are written to record bits 76 to 72. The edge mode

@@ -101,7 +101,7 @@
    logic [35:0]    shadow_marker;
    logic [69:0]    shadow_thresh;
    logic [LN-1:0]  marker_bin [4];
-@@ -64,6 +68,12 @@
+@@ -64,6 +68,13 @@
    logic           decide;
    logic [13:0]    point_level [5];
    logic [8:0]     point_frequency [5];
@@ -110,11 +110,12 @@
 +  logic [4:0]     over_before;
 +  logic [15:0]    first_tag;
 +  logic           first_pending;
-+  logic           stream_first;
++  logic           first_match;
++  logic           frame_first;
    logic [4:0]     flags;
    logic [4:0]     phase_write;
    logic [11:0]    phase;
-@@ -129,10 +139,12 @@
+@@ -129,10 +140,12 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        shadow_trig_en <= '0;
@@ -127,14 +128,14 @@
        shadow_marker <= cfg_marker;
        shadow_thresh <= cfg_thresh;
      end
-@@ -216,8 +228,41 @@
+@@ -216,8 +229,47 @@
      assign point_frequency[i + 1] = shadow_marker[9*i +: 9];
    end
  
-+  // first frame of each stream, known by its tag
-+  // The pending mark is cleared by that frame's decision, so that a tag that comes round
-+  // again after 2^16 frames is not taken for a first frame.
-+  assign stream_first = first_pending && tag_done == first_tag;
++  // first frame of each stream, known by its tag at its last bin
++  // The pending mark is cleared by that bin, so that a tag that comes round again after 2^16
++  // frames is not taken for a first frame.
++  assign first_match = first_pending && tag_in == first_tag;
 +
 +  always_ff @(posedge clk) begin
 +    if (stream_open) begin
@@ -145,10 +146,16 @@
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      first_pending <= 1'b0;
-+    end else if (stream_open) begin
-+      first_pending <= 1'b1;
-+    end else if (decide && stream_first) begin
-+      first_pending <= 1'b0;
++      frame_first <= 1'b0;
++    end else begin
++      if (stream_open) begin
++        first_pending <= 1'b1;
++      end else if (f_valid && f_last && first_match) begin
++        first_pending <= 1'b0;
++      end
++      if (f_valid && f_last) begin
++        frame_first <= first_match;
++      end
 +    end
 +  end
 +
@@ -156,7 +163,7 @@
    for (genvar p = 0; p < 5; p++) begin : g_flag
 -    assign flags[p] = shadow_trig_en[p] && point_level[p] >= shadow_thresh[14*p +: 14];
 +    assign over[p] = point_level[p] >= shadow_thresh[14*p +: 14];
-+    assign over_before[p] = over_last[p] && !stream_first;
++    assign over_before[p] = over_last[p] && !frame_first;
 +    assign flags[p] = shadow_trig_en[p] && over[p] && !(shadow_trig_edge[p] && over_before[p]);
 +  end
 +

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# Input cones of the given registers in a synthesized netlist, written as Tcl lists for the ECO stage.
+import re
+import sys
+
+OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main(netlist, patterns_file, out):
+    text = open(netlist).read()
+    body = text[text.index(");", text.index("module ")) + 2:]
+    cells = {}
+    driver = {}
+    ports = set()
+    for match in re.finditer(r"^\s*input\s+(\[\d+:\d+\]\s*)?(\w+)\s*;", body, re.M):
+        ports.add(match.group(2))
+    for match in INSTANCE.finditer(body):
+        master, name, pins = match.groups()
+        if master in ("input", "output", "wire", "assign", "module"):
+            continue
+        connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        name = name[1:] if name.startswith("\\") else name
+        cells[name] = (master, connections)
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = (name, pin)
+
+    patterns = [line.strip() for line in open(patterns_file) if line.strip() and not line.startswith("#")]
+    targets = [name for name in cells
+               if any(re.fullmatch(pattern, name) for pattern in patterns)
+               and re.match(r"(S?DFF|DHL|DLL)", cells[name][0])]
+    if not targets:
+        sys.exit("eco_cones: no register matches " + patterns_file)
+
+    def sequential(master):
+        return re.match(r"(S?DFF|ICG|DHL|DLL|fake)", master) is not None
+
+    imported = []
+    boundary = {}
+    seen = set()
+    stack = [cells[target][1]["D"] for target in targets]
+    while stack:
+        net = stack.pop()
+        if net in seen or net in boundary:
+            continue
+        base = re.sub(r"\[\d+\]$", "", net)
+        if net not in driver:
+            if base in ports:
+                boundary[net] = ("port", net, "")
+                continue
+            sys.exit(f"eco_cones: net {net} has no driver")
+        name, pin = driver[net]
+        master, connections = cells[name]
+        if sequential(master):
+            boundary[net] = ("register", name, pin)
+            continue
+        if master.startswith("TIEHI") or master.startswith("TIELO"):
+            boundary[net] = ("tie", master.split("_")[0], "")
+            continue
+        seen.add(net)
+        imported.append(name)
+        for input_pin, input_net in connections.items():
+            if input_pin not in OUTPUT_PINS:
+                stack.append(input_net)
+
+    with open(out, "w") as handle:
+        handle.write("set cone_targets {\n")
+        for target in sorted(targets):
+            master, connections = cells[target]
+            handle.write(f"  {{{tcl_word(target)} {master} {tcl_word(connections['D'])} {tcl_word(connections['CLK'])} "
+                         f"{tcl_word(connections['QN'])}}}\n")
+        handle.write("}\nset cone_cells {\n")
+        for name in sorted(set(imported)):
+            master, connections = cells[name]
+            pins = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(connections.items()))
+            handle.write(f"  {{{tcl_word(name)} {master} {{{pins}}}}}\n")
+        handle.write("}\nset cone_boundary {\n")
+        for net, (kind, name, pin) in sorted(boundary.items()):
+            handle.write(f"  {{{tcl_word(net)} {kind} {tcl_word(name)} {pin or '{}'}}}\n")
+        handle.write("}\n")
+    print(f"eco_cones: {len(targets)} registers, {len(set(imported))} cells, {len(boundary)} boundary nets")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:])
