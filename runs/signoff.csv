@@ -1,16 +1,16 @@
 name,figure,value
 penpont_mkr,bench_frame_cycles,256
 penpont_mkr,bench_trigger_latency_cycles,295
-penpont_mkr,cell_area_um2,9565.69
+penpont_mkr,cell_area_um2,9541.4
 penpont_mkr,core_area_um2,22737.8
 penpont_mkr,die_area_um2,24361.4
 penpont_mkr,excepted_endpoints,3124
 penpont_mkr,exceptions,80
-penpont_mkr,hold_slack_ns,0.005848
+penpont_mkr,hold_slack_ns,0.006369
 penpont_mkr,max_delays_ns,15.791
 penpont_mkr,period_ns,0.941
-penpont_mkr,power_mw,62.2075
-penpont_mkr,setup_slack_ns,0.017976
-penpont_mkr,synth_cells,61879
-penpont_mkr,timed_endpoints,43940
-penpont_mkr,wire_length_um,327268
+penpont_mkr,power_mw,61.8959
+penpont_mkr,setup_slack_ns,0.018503
+penpont_mkr,synth_cells,62162
+penpont_mkr,timed_endpoints,43740
+penpont_mkr,wire_length_um,325822

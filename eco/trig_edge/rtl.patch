@@ -110,7 +110,7 @@
 +  logic [4:0]     over_before;
 +  logic [15:0]    first_tag;
 +  logic           first_pending;
-+  logic           first_match;
++  logic           first_hit;
 +  logic           frame_first;
    logic [4:0]     flags;
    logic [4:0]     phase_write;
@@ -135,7 +135,7 @@
 +  // first frame of each stream, known by its tag at its last bin
 +  // The pending mark is cleared by that bin, so that a tag that comes round again after 2^16
 +  // frames is not taken for a first frame.
-+  assign first_match = first_pending && tag_in == first_tag;
++  assign first_hit = first_pending && tag_in == first_tag;
 +
 +  always_ff @(posedge clk) begin
 +    if (stream_open) begin
@@ -150,11 +150,11 @@
 +    end else begin
 +      if (stream_open) begin
 +        first_pending <= 1'b1;
-+      end else if (f_valid && f_last && first_match) begin
++      end else if (f_valid && f_last && first_hit) begin
 +        first_pending <= 1'b0;
 +      end
 +      if (f_valid && f_last) begin
-+        frame_first <= first_match;
++        frame_first <= first_hit;
 +      end
 +    end
 +  end
