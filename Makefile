@@ -33,7 +33,7 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(T
 stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src FORCE
+.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src edge edge-synth edge-change edge-route FORCE
 all: views
 
 synth: $(BUILD)/1_synth.v
@@ -99,7 +99,7 @@ check-floorplan: $(BUILD)/3_place.odb
 EDGE := build/$(DESIGN)_edge
 EDGE_PATCHES := rtl model bench cases
 EDGE_SOURCES := $(sort $(wildcard rtl/* tb/*.sv tests/*.py tests/cases/*/* model/*.py models/macros/*)) design.json \
-  $(addprefix eco/trig_edge/,$(addsuffix .patch,$(EDGE_PATCHES)))
+  $(wildcard eco/trig_edge/*.patch)
 
 # the release 1.0 sources are copied and patched; rtl/, tb/ and tests/ keep release 1.0
 edge-src: $(EDGE)/src/applied
@@ -113,5 +113,44 @@ $(EDGE)/src/applied: $(EDGE)/src.hash
 	  [ ! -s eco/trig_edge/$$patch.patch ] || patch -p1 -s -d $(EDGE)/src < eco/trig_edge/$$patch.patch; \
 	done
 	touch $@
+
+EDGE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/trig_edge/design.json"))["files"]))')
+EDGE_SYNTH_INPUTS = $(EDGE_FILES) $(wildcard models/macros/*.sv) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
+EDGE_CHANGE_INPUTS = $(EDGE)/1_synth.v $(BUILD)/6_final.odb $(LOAD) flow/lib/change.tcl flow/lib/change_procs.tcl \
+  flow/lib/eco_cones.py $(BLOCK)/change_trig_edge.tcl $(BLOCK)/trig_edge_import.txt
+EDGE_ROUTE_INPUTS = $(EDGE)/7_change.odb flow/lib/change_route.py flow/lib/change_splice.py flow/lib/change_read.tcl
+EDGE_FINAL_INPUTS = $(EDGE)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
+EDGE_VIEWS_INPUTS = $(EDGE)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
+EDGE_HASHES := $(addprefix $(EDGE)/,1_synth.hash 7_change.hash 7_route.hash 6_final.hash 6_views.hash)
+$(EDGE_HASHES): $(EDGE)/%.hash: FORCE
+	@mkdir -p $(EDGE); $(call stamp,$@,$(EDGE_$(shell echo $* | sed 's/^[0-9]_//' | tr a-z A-Z)_INPUTS))
+
+$(EDGE)/7_change.hash: $(EDGE)/1_synth.v $(BUILD)/6_final.odb
+$(EDGE)/7_route.hash: $(EDGE)/7_change.odb
+$(EDGE)/6_final.hash: $(EDGE)/5_eco.odb
+$(EDGE)/6_views.hash: $(EDGE)/6_final.odb
+$(EDGE)/1_synth.hash: $(EDGE)/src/applied
+
+edge: $(EDGE)/$(DESIGN).lef $(EDGE)/$(DESIGN)_ss.lib $(EDGE)/$(DESIGN)_ff.lib
+edge-synth: $(EDGE)/1_synth.v
+edge-change: $(EDGE)/7_change.odb
+edge-route: $(EDGE)/5_eco.odb
+
+$(EDGE)/1_synth.v: $(EDGE)/1_synth.hash
+	$(call timed,edge synth,BUILD=$(EDGE) RTL_FILES="$(EDGE_FILES)" yosys -q -l $(EDGE)/1_synth.log -c flow/lib/synth.tcl > /dev/null)
+
+$(EDGE)/7_change.odb: $(EDGE)/7_change.hash
+	$(call timed,edge change,BUILD=$(EDGE) CHANGE=trig_edge CHANGE_START=$(BUILD)/6_final.odb $(OPENROAD) flow/lib/change.tcl > $(EDGE)/7_change.log 2>&1)
+
+$(EDGE)/5_eco.odb: $(EDGE)/7_route.hash
+	$(call timed,edge route,BUILD=$(EDGE) openroad -python -exit flow/lib/change_route.py > $(EDGE)/7_route.log 2>&1 \
+	  && BUILD=$(EDGE) python3 flow/lib/change_splice.py >> $(EDGE)/7_route.log \
+	  && BUILD=$(EDGE) $(OPENROAD) flow/lib/change_read.tcl >> $(EDGE)/7_route.log 2>&1)
+
+$(EDGE)/6_final.odb: $(EDGE)/6_final.hash
+	$(call timed,edge final,BUILD=$(EDGE) $(OPENROAD) flow/lib/final.tcl > $(EDGE)/6_final.log 2>&1)
+
+$(EDGE)/$(DESIGN).lef $(EDGE)/$(DESIGN)_ss.lib $(EDGE)/$(DESIGN)_ff.lib &: $(EDGE)/6_views.hash
+	$(call timed,edge views,for view in lef ss ff; do BUILD=$(EDGE) VIEW=$$view $(OPENROAD) flow/lib/views.tcl > $(EDGE)/6_views_$$view.log 2>&1; done)
 
 FORCE:

@@ -399,16 +399,18 @@ frame under a new snapshot is compared with the over state that the previous
 frame had under its own threshold. With every TRIG_EDGE bit at 0 the flags,
 the RF trigger and the records are exactly those of release 1.0.
 
-The trace unit recognises the first frame of a stream by its tag. When the
-alignment unit opens a frame while no stream is running, the trace unit
-takes that frame's tag and marks it pending. The frame whose last bin reaches
-the trace unit with that tag while the mark is pending is the first of its
-stream. That bin clears the mark, so that a tag that recurs after 2^16 frames
-is not taken for a first frame, and a register beside the flags holds the
-result until the frame is decided. Frames that a stop cuts off run through
-the trace unit like others, and the alignment unit drops their pulse. They
-update the over state, but they are always the last frames of their stream,
-and the next frame decided is the first of a new one.
+The trace unit recognises the first frame of a stream by its tag. The frames
+of one stream reach it with consecutive tags (modulo 2^16), the frames that a
+stop cuts off included, whose pulse the alignment unit drops. The last frame
+opened in a stream is never read, because its reading starts only when the
+next frame opens, so the first frame of the next stream comes at least two
+tags after the last frame that reached the trace unit. A frame is therefore
+the first of its stream when it is the first frame since rst_rf_n, or when
+its tag is not the tag of the previous frame plus 1. This holds however soon
+a new stream starts after a stop. The result is taken at the frame's last bin
+and held in a register until the frame is decided, and the edge term acts
+only at the decision, so a flag that has been decided is not changed while
+the record unit waits for it.
 
 The flags leave as the RF trigger given in the Penpont-MKR interface manual,
 section RF trigger, and are written to record bits 76 to 72. The edge mode

@@ -1,21 +1,3 @@
---- a/rtl/mkr_align.sv
-+++ b/rtl/mkr_align.sv
-@@ -23,6 +23,7 @@
-   input  logic         trig_valid,
-   input  logic [4:0]   trig_flags,
-   input  logic [15:0]  trig_tag,
-+  output logic         stream_open,
-   output logic         rf_trig,
-   output logic [4:0]   rf_trig_marker,
-   output logic         ev_valid,
-@@ -146,6 +147,7 @@
-   // Decisions pause in the cycle of a frame open and the one after, while the readers
-   // recompute their gap from the new next_start.
-   assign channel_off = !chan_on || stopped;
-+  assign stream_open = frame_open && !running;
-   assign hold = frame_open || open_delayed;
- 
-   always_ff @(posedge clk) begin
 --- a/rtl/mkr_regs.sv
 +++ b/rtl/mkr_regs.sv
 @@ -42,6 +42,7 @@
@@ -81,19 +63,15 @@
          applied_window <= cfg_window;
 --- a/rtl/mkr_trace.sv
 +++ b/rtl/mkr_trace.sv
-@@ -14,8 +14,11 @@
+@@ -14,6 +14,7 @@
    input  logic [15:0]   cfg_tag,
    input  logic          cfg_now,
    input  logic [4:0]    cfg_trig_en,
 +  input  logic [4:0]    cfg_trig_edge,
    input  logic [35:0]   cfg_marker,
    input  logic [69:0]   cfg_thresh,
-+  input  logic          stream_open,
-+  input  logic [15:0]   open_tag,
    output logic          trace_loaded,
-   output logic          trig_valid,
-   output logic [4:0]    trig_flags,
-@@ -49,6 +52,7 @@
+@@ -49,6 +50,7 @@
    logic [LN-1:0]  position;
    logic [LN-1:0]  bin;
    logic [4:0]     shadow_trig_en;
@@ -101,21 +79,20 @@
    logic [35:0]    shadow_marker;
    logic [69:0]    shadow_thresh;
    logic [LN-1:0]  marker_bin [4];
-@@ -64,6 +68,13 @@
+@@ -64,6 +66,12 @@
    logic           decide;
    logic [13:0]    point_level [5];
    logic [8:0]     point_frequency [5];
 +  logic [4:0]     over;
 +  logic [4:0]     over_last;
 +  logic [4:0]     over_before;
-+  logic [15:0]    first_tag;
-+  logic           first_pending;
++  logic           tag_seen;
 +  logic           first_hit;
 +  logic           frame_first;
    logic [4:0]     flags;
    logic [4:0]     phase_write;
    logic [11:0]    phase;
-@@ -129,10 +140,12 @@
+@@ -129,10 +137,12 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        shadow_trig_en <= '0;
@@ -128,34 +105,22 @@
        shadow_marker <= cfg_marker;
        shadow_thresh <= cfg_thresh;
      end
-@@ -216,8 +229,47 @@
+@@ -216,8 +226,35 @@
      assign point_frequency[i + 1] = shadow_marker[9*i +: 9];
    end
  
-+  // first frame of each stream, known by its tag at its last bin
-+  // The pending mark is cleared by that bin, so that a tag that comes round again after 2^16
-+  // frames is not taken for a first frame.
-+  assign first_hit = first_pending && tag_in == first_tag;
-+
-+  always_ff @(posedge clk) begin
-+    if (stream_open) begin
-+      first_tag <= open_tag;
-+    end
-+  end
++  // first frame of each stream
++  // The frames of one stream reach this unit with consecutive tags. The last frame opened in a
++  // stream is never read, so the first frame of the next stream comes at least two tags on.
++  assign first_hit = !tag_seen || tag_in != tag_done + 16'd1;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      first_pending <= 1'b0;
++      tag_seen <= 1'b0;
 +      frame_first <= 1'b0;
-+    end else begin
-+      if (stream_open) begin
-+        first_pending <= 1'b1;
-+      end else if (f_valid && f_last && first_hit) begin
-+        first_pending <= 1'b0;
-+      end
-+      if (f_valid && f_last) begin
-+        frame_first <= first_hit;
-+      end
++    end else if (f_valid && f_last) begin
++      tag_seen <= 1'b1;
++      frame_first <= first_hit;
 +    end
 +  end
 +
@@ -179,16 +144,15 @@
    always_ff @(posedge clk) begin
 --- a/rtl/penpont_mkr.sv
 +++ b/rtl/penpont_mkr.sv
-@@ -146,6 +146,8 @@
+@@ -146,6 +146,7 @@
    logic        cfg_now;
    logic [1:0]  cfg_window;
    logic [4:0]  cfg_trig_en;
 +  logic [4:0]  cfg_trig_edge;
-+  logic        stream_open;
    logic [35:0] cfg_marker;
    logic [69:0] cfg_thresh;
    logic        win_loaded;
-@@ -414,9 +416,12 @@
+@@ -414,7 +415,8 @@
      .cfg_pending  (cfg_pending),
      .cfg_tag      (cfg_tag),
      .cfg_now      (cfg_now),
@@ -197,20 +161,8 @@
 +    .cfg_trig_edge (cfg_trig_edge),
      .cfg_marker   (cfg_marker),
      .cfg_thresh   (cfg_thresh),
-+    .stream_open  (stream_open),
-+    .open_tag     (open_tag),
      .trace_loaded (trace_loaded),
-     .trig_valid   (trig_valid),
-     .trig_flags   (trig_flags),
-@@ -446,6 +451,7 @@
-     .trig_valid         (trig_valid),
-     .trig_flags         (trig_flags),
-     .trig_tag           (res_tag),
-+    .stream_open        (stream_open),
-     .rf_trig            (rf_trig),
-     .rf_trig_marker     (rf_trig_marker),
-     .acq_fifo_data      (acq_fifo_data),
-@@ -569,6 +575,7 @@
+@@ -569,6 +571,7 @@
      .cfg_now           (cfg_now),
      .cfg_window        (cfg_window),
      .cfg_trig_en       (cfg_trig_en),

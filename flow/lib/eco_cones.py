@@ -41,33 +41,34 @@ def main(netlist, patterns_file, out):
     def sequential(master):
         return re.match(r"(S?DFF|ICG|DHL|DLL|fake)", master) is not None
 
-    imported = []
+    imported = {}
     boundary = {}
-    seen = set()
-    stack = [cells[target][1]["D"] for target in targets]
-    while stack:
-        net = stack.pop()
-        if net in seen or net in boundary:
-            continue
-        base = re.sub(r"\[\d+\]$", "", net)
-        if net not in driver:
-            if base in ports:
-                boundary[net] = ("port", net, "")
+    for target in targets:
+        seen = set()
+        stack = [cells[target][1]["D"]]
+        while stack:
+            net = stack.pop()
+            if net in seen:
                 continue
-            sys.exit(f"eco_cones: net {net} has no driver")
-        name, pin = driver[net]
-        master, connections = cells[name]
-        if sequential(master):
-            boundary[net] = ("register", name, pin)
-            continue
-        if master.startswith("TIEHI") or master.startswith("TIELO"):
-            boundary[net] = ("tie", master.split("_")[0], "")
-            continue
-        seen.add(net)
-        imported.append(name)
-        for input_pin, input_net in connections.items():
-            if input_pin not in OUTPUT_PINS:
-                stack.append(input_net)
+            seen.add(net)
+            base = re.sub(r"\[\d+\]$", "", net)
+            if net not in driver:
+                if base not in ports:
+                    sys.exit(f"eco_cones: net {net} has no driver")
+                boundary.setdefault(net, ["port", net, "", set()])[3].add(target)
+                continue
+            name, pin = driver[net]
+            master, connections = cells[name]
+            if sequential(master):
+                boundary.setdefault(net, ["register", name, pin, set()])[3].add(target)
+                continue
+            if master.startswith("TIEHI") or master.startswith("TIELO"):
+                boundary.setdefault(net, ["tie", master, "", set()])[3].add(target)
+                continue
+            imported.setdefault(name, set()).add(target)
+            for input_pin, input_net in connections.items():
+                if input_pin not in OUTPUT_PINS:
+                    stack.append(input_net)
 
     with open(out, "w") as handle:
         handle.write("set cone_targets {\n")
@@ -76,15 +77,17 @@ def main(netlist, patterns_file, out):
             handle.write(f"  {{{tcl_word(target)} {master} {tcl_word(connections['D'])} {tcl_word(connections['CLK'])} "
                          f"{tcl_word(connections['QN'])}}}\n")
         handle.write("}\nset cone_cells {\n")
-        for name in sorted(set(imported)):
+        for name in sorted(imported):
             master, connections = cells[name]
             pins = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(connections.items()))
-            handle.write(f"  {{{tcl_word(name)} {master} {{{pins}}}}}\n")
+            users = " ".join(tcl_word(target) for target in sorted(imported[name]))
+            handle.write(f"  {{{tcl_word(name)} {master} {{{pins}}} {{{users}}}}}\n")
         handle.write("}\nset cone_boundary {\n")
-        for net, (kind, name, pin) in sorted(boundary.items()):
-            handle.write(f"  {{{tcl_word(net)} {kind} {tcl_word(name)} {pin or '{}'}}}\n")
+        for net, (kind, name, pin, users) in sorted(boundary.items()):
+            users = " ".join(tcl_word(target) for target in sorted(users))
+            handle.write(f"  {{{tcl_word(net)} {kind} {tcl_word(name)} {pin or '{}'} {{{users}}}}}\n")
         handle.write("}\n")
-    print(f"eco_cones: {len(targets)} registers, {len(set(imported))} cells, {len(boundary)} boundary nets")
+    print(f"eco_cones: {len(targets)} registers, {len(imported)} cells, {len(boundary)} boundary nets")
 
 
 if __name__ == "__main__":

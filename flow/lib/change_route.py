@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# Routes the nets that an ECO changed, and only those, in a scratch copy of the design read from DEF.
+# Every other routed net becomes special wiring with the same shapes, which the router keeps as it is
+# and routes around. The scratch DEF that this writes is spliced back by flow/lib/change_splice.py.
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["BUILD"]
+threads = os.environ.get("THREADS", "8")
+changed = set(open(f"{build}/7_change_nets.txt").read().split())
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source flow/lib/libs.tcl")
+design.evalTclString(f"source flow/{os.environ['DESIGN']}/setup.tcl")
+design.evalTclString("foreach lef [design_lefs] { read_lef $lef }")
+design.readDef(f"{build}/7_change.def")
+block = design.getBlock()
+
+held = 0
+shapes = 0
+for net in block.getNets():
+    if net.getName() in changed or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(swire, via, piece.point.x(), piece.point.y(), "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
+                                  "NONE")
+            shapes += 1
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+print(f"change: {held} nets held as special wiring with {shapes} shapes")
+
+missing = [name for name in changed if block.findNet(name) is None]
+if missing:
+    sys.exit(f"change: {len(missing)} changed nets are not in the DEF, first {missing[0]}")
+
+design.evalTclString(f"""
+set_thread_count {threads}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -congestion_iterations 50
+detailed_route -output_drc {build}/7_route_drc.rpt -droute_end_iter 64
+""")
+
+unrouted = [name for name in changed if block.findNet(name).getWire() is None
+            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+if unrouted:
+    sys.exit(f"change: {len(unrouted)} changed nets have no wiring, first {unrouted[0]}")
+design.writeDef(f"{build}/7_scratch.def")
