@@ -102,18 +102,41 @@ judge() {
   fi
 }
 
+# A figure that is missing or not a number stops the script, so that it never prints as zero.
+figure() {
+  local name=$1 pattern=$2 text=$3 source=$4 value
+  value=$(awk -v name="$name" '{ for (i = 1; i < NF; i++) if ($i == name) print $(i + 1) }' <<< "$text")
+  [[ "$value" =~ $pattern ]] || fail "no $name figure in $source"
+  figure_value=$value
+}
+decimal='^[0-9]+\.[0-9]+$'
+count='^[0-9]+$'
+
 echo "power ratio: $netlist with $spef, TT corner, func constraints, propagated clocks"
-declare -A power
+declare -A power memories block macros
 for run in "${runs[@]}"; do
-  result=$(grep "^POWER " "$work/$run.power.log" || true)
-  [ -n "$result" ] || fail "no power figure in $work/$run.power.log"
-  read -r _ _ "power[$run]" _ _ _ _ _ annotated _ pins <<< "$result"
-  window_start=$(sed -nE 's/.* copied from ([0-9]+) ps/\1/p' "$work/$run.window.log")
-  share=$(awk -v a="$annotated" -v p="$pins" 'BEGIN { printf "%.1f", (p > 0 ? 100 * a / p : 0) }')
+  log="$work/$run.power.log"
+  result=$(grep "^POWER " "$log" || true)
+  [ "$(wc -l <<< "$result")" = 1 ] && [ -n "$result" ] || fail "no single POWER line in $log"
+  figure stdcell_mw "$decimal" "$result" "$log"; power[$run]=$figure_value
+  figure macro_mw "$decimal" "$result" "$log"; memories[$run]=$figure_value
+  figure block_mw "$decimal" "$result" "$log"; block[$run]=$figure_value
+  figure macros "$count" "$result" "$log"; macros[$run]=$figure_value
+  figure annotated_pins "$count" "$result" "$log"; annotated=$figure_value
+  figure pins "$count" "$result" "$log"; pins=$figure_value
+  [ "$pins" -gt 0 ] || fail "no pin counted in $log"
+  awk -v m="${memories[$run]}" 'BEGIN { exit !(m > 0) }' || fail "no memory power in $log"
+  figure from "$count" "$(grep -o 'copied from [0-9]* ps' "$work/$run.window.log")" "$work/$run.window.log"
+  window_start=$figure_value
+  share=$(awk -v a="$annotated" -v p="$pins" 'BEGIN { printf "%.1f", 100 * a / p }')
   judge "$share >= $share_min_pct"
   printf '%-9s %8.3f mW standard cells, window %d to %d ps (%d clk_rf cycles), %s%% of %d pins annotated (at least %d%%): %s\n' \
     "$run" "${power[$run]}" "$window_start" "$((window_start + window_ps))" "$window_cycles" "$share" "$pins" \
     "$share_min_pct" "$verdict"
+done
+for run in "${runs[@]}"; do
+  printf '%-9s %8.3f mW memories (%d macros, typical-only views, estimate), %.3f mW block\n' \
+    "$run" "${memories[$run]}" "${macros[$run]}" "${block[$run]}"
 done
 ratio=$(awk -v i="${power[idle]}" -v w="${power[workload]}" 'BEGIN { printf "%.2f", (w > 0 ? 100 * i / w : 1000) }')
 judge "$ratio <= $limit_pct"

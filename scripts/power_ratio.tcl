@@ -42,12 +42,38 @@ foreach line [split $annotation "\n"] {
   }
 }
 
+# every cell needs a Liberty view
+# An instance without one, a memory left as a black box for instance, adds nothing to design_power, so its power
+# would read as zero. Stop instead.
+set macros 0
+set unmodelled {}
+foreach inst [sta::network_leaf_instances] {
+  set master [get_property $inst ref_name]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    continue
+  }
+  if {[$inst liberty_cell] eq "NULL"} {
+    lappend unmodelled [get_full_name $inst]
+  } elseif {$master in $macro_masters} {
+    incr macros
+  }
+}
+if {[llength $unmodelled] > 0} {
+  puts "power: [llength $unmodelled] instances have no Liberty view, first [lindex $unmodelled 0]"
+  exit 1
+}
+if {$macros == 0} {
+  puts "power: no memory macro in $::env(NETLIST)"
+  exit 1
+}
+
 # design_power gives total, sequential, combinational, clock, macro and pad, each as internal, switching,
 # leakage and total
 set power [sta::design_power [sta::cmd_scene]]
 set total [lindex $power 3]
 set macro [lindex $power 19]
 set pad [lindex $power 23]
-puts [format "POWER stdcell_mw %.4f macro_mw %.4f clock_mw %.4f annotated_pins %d pins %d" \
-  [expr {1e3 * ($total - $macro - $pad)}] [expr {1e3 * $macro}] [expr {1e3 * [lindex $power 15]}] $annotated $pins]
+puts [format "POWER stdcell_mw %.4f macro_mw %.4f block_mw %.4f clock_mw %.4f annotated_pins %d pins %d macros %d" \
+  [expr {1e3 * ($total - $macro - $pad)}] [expr {1e3 * $macro}] [expr {1e3 * ($total - $pad)}] \
+  [expr {1e3 * [lindex $power 15]}] $annotated $pins $macros]
 report_power
