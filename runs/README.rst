@@ -26,13 +26,14 @@ r10c clock groups of r10   67,586     n/a       n/a    n/a       n/a      n/a   
 r10g GDS of r10 again      67,586     n/a       n/a    n/a       n/a      0 (5)   9,566     r10g
 r11  clock tree, new trunk 67,048     +0.45 (6) n/a    +10.0 (6) n/a      n/a     n/a       r11
 r11b clock tree, reviewed  67,048     +0.45 (6) n/a    +10.0 (6) n/a      n/a     n/a       r11
-r12  clean checkout, all   67,491     +18.5 (3) n/a    +6.4 (3)  none     0 (5)   9,541     r12
+r12  clean checkout, all   67,491     +18.5 (3) n/a    +6.4 (3)  none     0 (7)   9,541     r12
 ==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
 
 (1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
 (3) sign-off, worst over modes and corners. (4) M4.S.2 markers on the 52 of 260 windows that the DRC deck sampled.
 (5) judged markers in each of three draws of 52 windows (default, ``--seed 2``, ``--seed 3``).
 (6) the flow's repair result at the tree stage, with the setup and hold margins, placement estimate.
+(7) judged markers in the default draw of the r12 sign-off, and in ``--seed 2`` and ``--seed 3`` run on r12's GDS afterwards with ``--only drc``.
 
 Records
 =======
@@ -685,6 +686,61 @@ verdict                OPEN     PASS     PASS
 The clock report is ``runs/r12_clock_report.txt``, the worst path of each
 mode and corner ``runs/r12_worst_paths.txt``, the scan shift and power ratio
 lines ``runs/r12_scan_shift.txt`` and ``runs/r12_power_ratio.txt``.
+
+The sign-off checked r12's GDS in the deck's default draw only, 52 of the
+die's 260 windows. Two more draws were run afterwards on the same files
+(the GDS and database that the sign-off read, same checksums):
+
+.. code-block:: text
+
+   signoff run signoff/penpont_mkr.toml -D build=build/r12 --only drc --seed 2 -j 4 --out build/signoff/r12_drc_seed2
+   signoff run signoff/penpont_mkr.toml -D build=build/r12 --only drc --seed 3 -j 4 --out build/signoff/r12_drc_seed3
+
+Both passed with no judged marker. The seed 2 lines, of which seed 3
+differs only in its time and stock count:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1104 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram7_64x28, fakeram_256x64, ...
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+           note: 17425 markers lie in 15 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL penpont_mkr (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The markers by rule, from ``drc/violations.txt`` of each run, are all in
+rules that stock blocks break too:
+
+===================================== ============== ============== ==============
+item                                  default draw   seed 2         seed 3
+                                      (sign-off)
+===================================== ============== ============== ==============
+drc                                   pass           pass           pass
+windows checked                       52 of 260      52 of 260      52 of 260
+judged markers (drc_violations)       0              0              0
+stock markers (drc_stock_markers)     17,316         17,425         17,849
+LIG.LISD.S.7                          264            80             206
+LIG.S.4-5                             2,772          2,842          2,819
+LIG.SDT.S.8                           15             12             4
+M1.S.2                                2,807          2,863          2,894
+M1.S.6                                86             118            95
+M4.S.3                                15             17             13
+M4.S.4                                9              3              1
+M4.S.5                                330            232            328
+M5.S.5                                12             16             24
+V0.S.1                                83             35             56
+V1.S.4                                614            624            574
+V2.M3.AUX.2                           2,966          3,129          3,142
+V4.M5.AUX.2                           6,556          6,684          6,728
+V5.M6.AUX.2                           520            545            695
+V6.M7.AUX.2                           267            225            270
+===================================== ============== ============== ==============
+
+The window reports (``drc/window*.lyrdb``) hold 128, 54 and 146 M4.S.2
+edges at the memories' pin geometry in the three draws, the same numbers
+as in r10g, and the command counts none of them. Judged by the extent of
+the cell layer in each window file, the three draws together checked 112
+different windows, and 148 of the 260 were checked in none of them. LVS
+was not run again.
 
 r12 release, ``signoff run --release``
 --------------------------------------
