@@ -742,6 +742,20 @@ the cell layer in each window file, the three draws together checked 112
 different windows, and 148 of the 260 were checked in none of them. LVS
 was not run again.
 
+``scripts/power_ratio.sh`` now also prints the memories and the block of each
+window (``runs/r12_power_ratio.txt``). On r12 it gave the same ratio lines
+as the sign-off's run, with 33.455 mW of memories (an estimate from
+typical-only views) and 69.098 mW for the block at full load. With the
+platform's ``fakeram_256x64.lib`` replaced by one whose cell has another
+name, the four record banks had no Liberty view and the script stopped
+instead of reporting their power as missing:
+
+.. code-block:: text
+
+   power: 4 instances have no Liberty view, first u_record.u_bank0.g_ram256x64.u_macro
+   power ratio: power analysis failed, see build/power_ratio_bad/idle.power.log
+   power ratio: FAIL
+
 r12 release, ``signoff run --release``
 --------------------------------------
 
