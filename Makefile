@@ -142,10 +142,15 @@ $(EDGE)/1_synth.v: $(EDGE)/1_synth.hash
 $(EDGE)/7_change.odb: $(EDGE)/7_change.hash
 	$(call timed,edge change,BUILD=$(EDGE) CHANGE=trig_edge CHANGE_START=$(BUILD)/6_final.odb $(OPENROAD) flow/lib/change.tcl > $(EDGE)/7_change.log 2>&1)
 
+# a first short round finds the held nets that block the changed ones, which then give way
 $(EDGE)/5_eco.odb: $(EDGE)/7_route.hash
-	$(call timed,edge route,BUILD=$(EDGE) openroad -python -exit flow/lib/change_route.py > $(EDGE)/7_route.log 2>&1 \
-	  && BUILD=$(EDGE) python3 flow/lib/change_splice.py >> $(EDGE)/7_route.log \
-	  && BUILD=$(EDGE) $(OPENROAD) flow/lib/change_read.tcl >> $(EDGE)/7_route.log 2>&1)
+	rm -f $(EDGE)/7_route_extra.txt $(EDGE)/7_route.log
+	$(call timed,edge route,for iterations in 5 64 64; do \
+	  BUILD=$(EDGE) ROUTE_ITERATIONS=$$iterations openroad -python -exit flow/lib/change_route.py >> $(EDGE)/7_route.log 2>&1; \
+	  grep -qx blocked $(EDGE)/7_route_status.txt || break; \
+	done; grep -qx clean $(EDGE)/7_route_status.txt)
+	BUILD=$(EDGE) python3 flow/lib/change_splice.py >> $(EDGE)/7_route.log
+	BUILD=$(EDGE) $(OPENROAD) flow/lib/change_read.tcl >> $(EDGE)/7_route.log 2>&1
 
 $(EDGE)/6_final.odb: $(EDGE)/6_final.hash
 	$(call timed,edge final,BUILD=$(EDGE) $(OPENROAD) flow/lib/final.tcl > $(EDGE)/6_final.log 2>&1)

@@ -404,3 +404,83 @@ switch-on and off with no stream), since after a stream the units' busy flags
 cover the same cycles. The terms for bridge
 accesses, unit busy flags and pending records are checked only through the
 margins of the closed rule, since their timing is not visible at the ports.
+
+Release 1.1 review
+==================
+
+The plan of the release 1.1 edge mode (specification, section Peak and
+markers, the interface manual's rows for release 1.1, and the ECO method in
+``doc/eco.rst``) was given to one reviewer who had no part in it, with the
+requirements and the request. Runs named ``test=edge`` are those of the
+patched bench (``eco/trig_edge/bench.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The first plan stored the tag of a stream's first frame when it
+       opened. Stream A's first frame t completes, software switches the
+       channel off and on within about 25 cycles, and stream B's first frame
+       opens and overwrites the stored tag before frame t is decided. Frame
+       t is then compared with the previous stream's last frame and gives no
+       flag in edge mode, although it is the first frame of its stream.
+     - serious
+     - The stored tag and the alignment unit's stream-open signal are
+       dropped. Frames of one stream reach the trace unit with consecutive
+       tags and the last frame opened in a stream is never read, so a frame
+       is the first of its stream when it is the first since rst_rf_n or its
+       tag is not the previous frame's tag plus 1 (Peak and markers).
+     - ``test=edge`` (quick switch-off and on, stream break)
+   * - ER-2
+     - The ECO method took each point's over state from the threshold
+       compare found at its flag register. In release 1.0's netlist point 4
+       has no net that carries the compare alone, because synthesis merged
+       it with the enable, so the over state of a disabled point 4 cannot be
+       taken.
+     - moderate
+     - The ECO copies the whole input cone of each new register from the
+       patched netlist, the compare included (ECO stage, step 1).
+     - equivalence of the ECO's sign-off; ``test=edge`` (disabled point
+       enabled in edge mode)
+   * - ER-3
+     - New registers load existing clock leaves, and tapped nets are routed
+       again, so release 1.0 paths move. Release 1.0's worst hold slack is
+       +6.4 ps at FF, and the method repaired only new paths.
+     - moderate
+     - Timing is read on every path with extracted parasitics after the
+       ECO, and the sign-off times every path in both modes and all
+       corners. Each new register hangs on the leaf of the neighbour it is
+       placed beside, and clock nets keep release 1.0's layers.
+     - ``flow/lib/change_check.tcl``; timing groups of the ECO's sign-off
+   * - ER-4
+     - The new flip-flops are not scan cells but feed the inputs of
+       ``res_flags``, which are. In capture they are uncontrolled, so
+       patterns written for release 1.0 would not hold for release 1.1.
+     - moderate
+     - No logic change. Release 1.0 hands over no patterns and leaves the
+       capture mode unconstrained, so patterns for release 1.1 are generated
+       on its own netlist with the new registers as unknown sources. The new
+       logic has no scan test, and this is listed in the README.
+     - scan shift of the ECO's netlist (``scripts/scan_shift.sh``)
+   * - ER-5
+     - A clearing gate at the flag register's input that is not qualified by
+       the frame end would clear the held flag in the next cycle, when the
+       over state already shows the frame as over. The record unit takes the
+       flags up to about 80 cycles later, so the record would disagree with
+       ``rf_trig``.
+     - minor
+     - The clearing term includes ``decide`` (ECO stage, step 3; Peak and
+       markers).
+     - ``test=edge`` (record flags against the pulse); equivalence
+   * - ER-6
+     - The method said that only the front-end and lower metal masks change,
+       but the changed nets, clock leaves among them, are routed on M2 to M7.
+     - minor
+     - The method says that every metal and via mask may change.
+     - ``doc/eco.rst``

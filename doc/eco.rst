@@ -13,7 +13,7 @@ and in a build folder of its own, ``build/penpont_mkr_edge``.
 Logic change
 ============
 
-The change touches three units and the top.
+The change touches the register unit, the trace unit and the top.
 
 ============== ================================================================
 unit           change
@@ -21,18 +21,17 @@ unit           change
 registers      CFG_TRIG_EN bits 9:5 (TRIG_EDGE) are staged in pclk
                (``stage_trig_edge``), read back with bits 4:0 and committed
                with them into clk_rf (``cfg_trig_edge``)
-alignment      ``stream_open`` marks a frame open while no stream runs
 trace          shadow copy ``shadow_trig_edge``, over state ``over_last`` of
-               the five points, tag of the first frame of the stream
-               (``first_tag``) with its pending mark (``first_pending``), and
-               the edge term in each flag
+               the five points, ``tag_seen`` and ``frame_first`` for the first
+               frame of a stream, and the edge term in each flag
 top            the new connections
 ============== ================================================================
 
-The new flag logic sits between the existing threshold compare and the
-existing flag registers (``res_flags``), whose enable is the frame end
-(``decide``). The flag registers keep their place and timing, so the RF
-trigger latency and the frame period are unchanged.
+The edge term sits in front of the existing flag registers (``res_flags``)
+and acts only in the frame-end cycle (``decide``), so a decided flag is held
+unchanged while the record unit waits for it. The flag registers keep their
+place, so the RF trigger latency and the frame period are unchanged. The
+patch adds 22 registers.
 
 Patch set
 =========
@@ -55,60 +54,78 @@ patch              content
 ECO stage
 =========
 
-The ECO is the flow stage ``flow/lib/eco_edge.tcl`` on release 1.0's final
-database (``build/penpont_mkr/6_final.odb``, rebuilt by make from the frozen
-files). The patched RTL is synthesised by the release 1.0 synthesis script,
-and the new registers take the names that this netlist gives them, so that
-equivalence pairs them. The stage then works on the database alone.
+The ECO is a flow stage on release 1.0's final database
+(``build/penpont_mkr/6_final.odb``, rebuilt by make from the frozen files).
+The patched RTL is synthesised by the release 1.0 synthesis script into
+``build/penpont_mkr_edge/1_synth.v``, and the stage then works on the
+database.
 
-1. The new flip-flops are created and hung on the existing leaf clock net of
-   a flip-flop of the same function beside them (``stage_trig_en``,
-   ``cfg_trig_en``, ``shadow_trig_en``, ``res_flags``).
-2. The next-state logic of each new staging, snapshot and shadow register is
-   a copy of the private input cone of its release 1.0 neighbour, with the
-   neighbour's own output and data replaced by the new ones. The cones of
-   the over state, the first-frame tag, the readback of bits 9:5 and the
-   edge term are written as gate-level Tcl from existing nets found by
-   query (the threshold compare at each flag register, the frame end, the
-   tags and the APB decode inputs).
-3. The flag registers' inputs are taken through one new gate each, which
-   clears the flag when the edge term applies. No existing cell is moved,
-   resized or removed.
-4. The new cells are placed by the detailed placer in free sites near their
-   loads, with every existing cell held in place. Only filler cells give way,
-   and they are put back in the sites left free.
-5. The nets whose pins changed are routed again, and only those. The other
-   nets are made special wiring in a scratch copy of the database, so that
-   the router routes the changed nets around them, and the new wiring is
-   copied back.
-6. Timing is read with extracted parasitics at SS and FF. Hold and setup
-   misses on the new paths are repaired by threshold flavour and by delay
-   cells on the new nets, which are then routed again as in step 5.
-7. The stage writes its final database, DEF, netlist, SPEF and GDS, and the
-   views stage writes the LEF and the two Liberty views, into
+1. ``flow/lib/eco_cones.py`` reads the input cone of every new register in
+   the patched netlist, down to register outputs and ports. The stage
+   creates each register under the name that this netlist gives it, so that
+   equivalence pairs them, and copies its cone gate for gate. The cone's
+   inputs are taken from release 1.0's registers and ports, each at the copy
+   of the signal (behind repair buffers) nearest to the cone. The threshold
+   compare of the over state is copied with its cone, because release 1.0
+   has no net that carries the compare alone for every point.
+2. Each new register is hung on the leaf clock net of a release 1.0 register
+   of the same function and clock beside which it starts
+   (``stage_trig_en``, ``cfg_trig_en``, ``shadow_trig_en``, ``res_flags``,
+   ``decide``).
+3. Two changed functions keep release 1.0's logic and add gates in front of
+   the register (``flow/penpont_mkr/change_trig_edge.tcl``). Each flag
+   register's input passes an OA31 gate that clears the flag when the point
+   is in edge mode, was over in the previous frame, the frame is not the
+   first of its stream and ``decide`` is high. Bits 9:5 of ``apb_prdata``
+   take TRIG_EDGE through an OR gate in an IDLE cycle that selects word 9
+   outside reset, which reads the first flip-flop of the one-hot code that
+   synthesis gives the APB state machine. The stage stops if the patched
+   netlist codes that machine otherwise.
+4. The new cells start at the mean place of the pins that they connect and
+   are legalised by the detailed placer with every existing cell locked. The
+   fill is taken out and put back by the filler, and each fill cell that
+   comes back with its old master in its old place takes its old name, so
+   that only the fill around the new cells changes. No existing cell is
+   moved, resized or removed.
+5. The nets whose pins changed are routed again, and only those. In a
+   scratch copy read from DEF every other net becomes special wiring with
+   the same shapes, which the router keeps and routes around, with the
+   release 1.0 layer ranges (signals M2 to M7, clocks M4 to M7). The
+   changed nets' wiring is then spliced into the ECO's DEF
+   (``flow/lib/change_route.py``, ``change_splice.py``).
+6. Timing is read on every path, not only the new ones, with extracted
+   parasitics at SS and FF, because the changed nets and the loaded clock
+   leaves move release 1.0 paths too (``flow/lib/change_check.tcl``).
+7. The release 1.0 final and views stages write the ECO's final database,
+   DEF, netlist, SPEF, GDS, LEF and Liberty views into
    ``build/penpont_mkr_edge``.
 
 Release 1.0 holds no spare cells, so a metal-only change is not possible.
-The base layers change in the cells added and in the fill that gives way
-to them, so the front-end masks and the lower metal masks of the block are
-cut again for release 1.1.
+The base layers change where cells are added and fill gives way, so the
+front-end masks are cut again, and the changed nets are routed on M2 to M7,
+so every metal and via mask of the block may change.
 
 Scan
 ====
 
 The new flip-flops are plain flip-flops and join no scan chain. Adding them
-to a chain would rewire the existing chains, change their lengths and the
-test patterns built for release 1.0, and reroute the scan enable tree. The
-new registers are therefore not reached by a scan test. Their logic is
-tested by the testbench on the final netlist, and scan shift must still pass
-through every chain of the ECO's netlist.
+to a chain would rewire the existing chains, change their lengths and
+reroute the scan enable tree. In scan capture they are uncontrolled, and
+through the new gates in front of ``res_flags`` and ``apb_prdata`` they reach
+scan cells, so test patterns for release 1.1 must be generated on its own
+netlist with the new registers as unknown sources. Release 1.0 hands over no
+test patterns and leaves the capture mode unconstrained, so no handed-over
+pattern set is invalidated. The new logic gets no manufacturing test from
+scan, and its function is tested by the testbench on the final netlist. Scan
+shift must still pass through every chain of the ECO's netlist.
 
 Sign-off
 ========
 
 ``signoff/penpont_mkr_edge.toml`` includes the specification's limits of
 release 1.0 unchanged. Its [frozen] table starts from release 1.0's final
-database and keeps ports, pins, pin order, outline and placement. Its own
+database and keeps ports, pins, pin order, outline and placement, with the
+fill that gave way to the new cells listed as the only exception. Its own
 goals are no cell moved or removed, and a bound on the cells added that the
 ECO's run record derives. Equivalence compares the ECO's final netlist with
 the patched RTL synthesised again.

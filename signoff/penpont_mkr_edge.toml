@@ -12,6 +12,27 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# Release 1.1 is a functional ECO on release 1.0's final database (doc/eco.rst). Fill and decap cells are taken
+# out and put back by the filler, and those that gave way to the new cells are the only start cells not kept.
+[frozen]
+start = "build/penpont_mkr/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill and decap cells give way to the cells that the ECO adds, and the gaps around them are filled again"
+
+# no release 1.0 cell moves or goes; the bound on added cells is derived in the run record of the ECO (runs/README.rst)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1500
+
 [[mode]]
 name = "func"
 sdc = ["constraints/penpont_mkr_func.sdc"]

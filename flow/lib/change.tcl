@@ -12,8 +12,8 @@ source flow/$design/change_$change.tcl
 spread 40
 
 # legal sites for the new cells alone
-# Fill gives way and comes back where no new cell stands, under its old name; the gaps left around the new
-# cells are filled again.
+# Fill is taken out and put back by the filler, and a fill cell that comes back with its old master in its old
+# place takes its old name again, so that only the fill around the new cells changes.
 set fill {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -37,37 +37,6 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-set taken [dict create]
-foreach inst $created {
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set dropped {}
-foreach entry $fill {
-  lassign $entry name master location orient status
-  set cell [[ord::get_db] findMaster $master]
-  lassign $location x y
-  set right [expr {$x + [$cell getWidth]}]
-  set clear 1
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      lassign $span left end
-      if {$left < $right && $end > $x} {
-        set clear 0
-      }
-    }
-  }
-  if {!$clear} {
-    lappend dropped $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $cell $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr restored
-}
 set fillers {}
 foreach flavour $vt_flavours {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -75,9 +44,27 @@ foreach flavour $vt_flavours {
   }
 }
 filler_placement -prefix ECOFILL_ $fillers
+set old_fill [dict create]
+foreach entry $fill {
+  lassign $entry name master location
+  dict set old_fill "$master $location" $name
+}
+set kept 0
+foreach inst [$block getInsts] {
+  if {![string match ECOFILL_* [$inst getName]]} {
+    continue
+  }
+  set key "[[$inst getMaster] getName] [$inst getLocation]"
+  if {[dict exists $old_fill $key]} {
+    $inst rename [dict get $old_fill $key]
+    dict unset old_fill $key
+    incr kept
+  }
+}
+set dropped [dict values $old_fill]
 global_connect
 check_placement
-puts "change: [llength $created] cells added, $restored fill cells kept, [llength $dropped] fill cells gave way"
+puts "change: [llength $created] cells added, $kept fill cells back in place, [llength $dropped] fill cells gave way"
 set handle [open $out/7_change_fill.txt w]
 puts $handle [join $dropped "\n"]
 close $handle

@@ -3,8 +3,13 @@ set dbu [$block getDbUnitsPerMicron]
 set created {}
 set touched {}
 
+# the database keeps the brackets of escaped Verilog names escaped
+proc odb_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc instance {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [odb_name $name]]
   if {$inst eq "NULL" || $inst eq ""} {
     error "change: no instance $name"
   }
@@ -98,7 +103,7 @@ proc new_cell {master name place} {
   if {$cell eq "NULL" || $cell eq ""} {
     error "change: no master $master"
   }
-  set inst [odb::dbInst_create $::block $cell $name]
+  set inst [odb::dbInst_create $::block $cell [odb_name $name]]
   if {$inst eq "NULL" || $inst eq ""} {
     error "change: instance $name exists already"
   }
@@ -174,7 +179,7 @@ proc import_cones {anchor_of} {
     set where [centre $anchor]
     dict set place $name $where
     set flop [new_cell $master $name $where]
-    set ::anchored($name) 1
+    set ::anchored([odb_name $name]) 1
     attach $flop CLK [pin_net $anchor CLK]
     set output [new_net eco_$qn]
     attach $flop QN $output

@@ -3,6 +3,7 @@
 # Every other routed net becomes special wiring with the same shapes, which the router keeps as it is
 # and routes around. The scratch DEF that this writes is spliced back by flow/lib/change_splice.py.
 import os
+import re
 import sys
 
 import odb
@@ -11,6 +12,9 @@ from openroad import Design, Tech
 build = os.environ["BUILD"]
 threads = os.environ.get("THREADS", "8")
 changed = set(open(f"{build}/7_change_nets.txt").read().split())
+extra_file = f"{build}/7_route_extra.txt"
+extra = set(open(extra_file).read().split()) if os.path.exists(extra_file) else set()
+changed |= extra
 
 tech = Tech()
 design = Design(tech)
@@ -52,12 +56,34 @@ missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"change: {len(missing)} changed nets are not in the DEF, first {missing[0]}")
 
+if os.path.exists(f"{build}/7_route_drc.rpt"):
+    os.remove(f"{build}/7_route_drc.rpt")
 design.evalTclString(f"""
 set_thread_count {threads}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -congestion_iterations 50
-detailed_route -output_drc {build}/7_route_drc.rpt -droute_end_iter 64
+detailed_route -output_drc {build}/7_route_drc.rpt -droute_end_iter {os.environ.get("ROUTE_ITERATIONS", "64")}
 """)
+
+# held nets that the router could not route around give way in the next round
+report = open(f"{build}/7_route_drc.rpt").read()
+blocking = set()
+violations = 0
+for sources in re.findall(r"srcs:([^\n]*)", report):
+    violations += 1
+    for name in re.findall(r"net:(\S+)", sources):
+        net = block.findNet(name)
+        if name not in changed and net is not None and net.getSigType() not in ("POWER", "GROUND"):
+            blocking.add(name)
+print(f"change: {violations} router markers, {len(blocking)} held nets in them")
+with open(f"{build}/7_route_status.txt", "w") as handle:
+    handle.write("clean\n" if violations == 0 else "blocked\n" if blocking else "open\n")
+if blocking:
+    with open(extra_file, "a") as handle:
+        handle.write("\n".join(sorted(blocking)) + "\n")
+    sys.exit(0)
+if violations:
+    sys.exit(f"change: {violations} router markers remain on the changed nets alone")
 
 unrouted = [name for name in changed if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]

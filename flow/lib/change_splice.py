@@ -6,6 +6,8 @@ import sys
 
 build = os.environ["BUILD"]
 changed = set(open(f"{build}/7_change_nets.txt").read().split())
+if os.path.exists(f"{build}/7_route_extra.txt"):
+    changed |= set(open(f"{build}/7_route_extra.txt").read().split())
 ENTRY = re.compile(r"^\s*- (\S+)", re.M)
 
 
