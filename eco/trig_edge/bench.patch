@@ -1,5 +1,5 @@
 diff --git a/tb/penpont_mkr_tb.sv b/tb/penpont_mkr_tb.sv
-index 6e14e77..4bbc680 100644
+index 6e14e77..e51abb9 100644
 --- a/tb/penpont_mkr_tb.sv
 +++ b/tb/penpont_mkr_tb.sv
 @@ -8,7 +8,7 @@ module penpont_mkr_tb;
@@ -30,9 +30,10 @@ index 6e14e77..4bbc680 100644
 +    int cycles;
 +    bit abandoned;
 +    apb_transfer(1'b0, REG_CFG_TRIG_EN, '0, data, error, cycles, abandoned);
-+    if (error || cycles != 0 || data !== expected)
-+      fail($sformatf("CFG_TRIG_EN %s reads %08h after %0d wait states%s, expected %08h at once", when, data, cycles,
-+                     error ? " with PSLVERR" : "", expected));
++    if (error) fail($sformatf("read of CFG_TRIG_EN %s refused", when));
++    if (cycles != 0 || data !== expected)
++      fail($sformatf("CFG_TRIG_EN %s reads %08h after %0d wait states, expected %08h at once", when, data, cycles,
++                     expected));
 +  endtask
 +
 +  task automatic check_trig_edge_register();
@@ -50,7 +51,6 @@ index 6e14e77..4bbc680 100644
 +  endfunction
 +
 +  task automatic run_edge();
-+    logic [255:0] record;
 +    logic [255:0] seen [FRAMES];
 +    logic [255:0] expected;
 +    realtime arrival;
