@@ -1,5 +1,5 @@
 diff --git a/model/check_model.py b/model/check_model.py
-index eb274e5..f13cde7 100755
+index eb274e5..eea6b32 100755
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -1,10 +1,16 @@
@@ -19,7 +19,7 @@ index eb274e5..f13cde7 100755
  
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  import penpont_model as model
-@@ -281,13 +287,196 @@ def check_stream(tally, n, table0, table1):
+@@ -281,13 +287,200 @@ def check_stream(tally, n, table0, table1):
                  "; ".join(problems[:6]) or "8 records, counters %s" % result["counters"])
  
  
@@ -178,13 +178,13 @@ index eb274e5..f13cde7 100755
 +                "; ".join(problems[:6]) or "steady, rising, level, commit at frame %d and a new stream" % switch)
 +
 +
-+# release 1.0 cases
++# committed cases against the generator
 +
 +RELEASE_1_0_CASES = ["workload", "idle", "reset_each", "reset_all", "channel", "tables", "backpressure",
 +                     "events", "fullscale", "reconfig", "stream_break"]
 +
 +
-+def check_release_cases(tally):
++def check_cases(tally):
 +    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 +    spec = importlib.util.spec_from_file_location("gen_cases", os.path.join(root, "tests", "gen_cases.py"))
 +    generator = importlib.util.module_from_spec(spec)
@@ -192,14 +192,18 @@ index eb274e5..f13cde7 100755
 +    with tempfile.TemporaryDirectory() as scratch:
 +        # the generator writes below its ROOT
 +        generator.ROOT = scratch
-+        for name in RELEASE_1_0_CASES:
++        absent = [name for name in RELEASE_1_0_CASES if name not in generator.RUNS]
++        tally.check("release 1.0 cases in the generator", not absent, "missing %s" % absent if absent
++                    else "%d cases" % len(RELEASE_1_0_CASES))
++        for name in generator.RUNS:
 +            with contextlib.redirect_stdout(io.StringIO()):
 +                generator.RUNS[name]()
 +            committed = os.path.join(root, "tests", "cases", name)
 +            made = os.path.join(scratch, "tests", "cases", name)
 +            files = sorted(set(os.listdir(committed)) | set(os.listdir(made)))
 +            _, differ, missing = filecmp.cmpfiles(committed, made, files, shallow=False)
-+            tally.check("release 1.0 case %s regenerated" % name, not differ and not missing,
++            release = "release 1.0 case" if name in RELEASE_1_0_CASES else "case"
++            tally.check("%s %s regenerated" % (release, name), not differ and not missing,
 +                        "differ %s, missing %s" % (differ, missing) if differ or missing
 +                        else "%d files equal" % len(files))
 +
@@ -209,20 +213,20 @@ index eb274e5..f13cde7 100755
      parser.add_argument("--points", type=int, nargs="+", default=[128, 256, 512])
      parser.add_argument("--self-test-bad", action="store_true",
                          help="negate the sine of twiddle table 0 word 1 to show that the check fails")
-+    parser.add_argument("--no-cases", action="store_true", help="skip regenerating the release 1.0 cases")
++    parser.add_argument("--no-cases", action="store_true", help="skip regenerating the committed cases")
      arguments = parser.parse_args()
      tally = Tally()
 +    check_trigger_rule(tally)
      for n in arguments.points:
          table0, table1 = model.twiddle_tables(n)
          if arguments.self_test_bad:
-@@ -301,6 +490,9 @@ def main():
+@@ -301,6 +494,9 @@ def main():
          check_cordic(tally, n)
          check_record(tally, n)
          check_stream(tally, n, table0, table1)
 +        check_edge_stream(tally, n, table0, table1)
 +    if not arguments.no_cases:
-+        check_release_cases(tally)
++        check_cases(tally)
      print("%d passed, %d failed" % (tally.passed, tally.failed))
      return 1 if tally.failed else 0
  
