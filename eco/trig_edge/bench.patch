@@ -1,5 +1,5 @@
 diff --git a/tb/penpont_mkr_tb.sv b/tb/penpont_mkr_tb.sv
-index 6e14e77..e51abb9 100644
+index 6e14e77..1fb823e 100644
 --- a/tb/penpont_mkr_tb.sv
 +++ b/tb/penpont_mkr_tb.sv
 @@ -8,7 +8,7 @@ module penpont_mkr_tb;
@@ -19,7 +19,7 @@ index 6e14e77..e51abb9 100644
  
    function automatic string record_fields(logic [255:0] record);
      string text;
-@@ -1882,6 +1883,171 @@ module penpont_mkr_tb;
+@@ -1882,6 +1883,200 @@ module penpont_mkr_tb;
      check_counters();
    endtask
  
@@ -67,6 +67,7 @@ index 6e14e77..e51abb9 100644
 +    int count;
 +    int segment;
 +    int setup_edge;
++    bit held_done;
 +    real fell;
 +    longint kill [SEGMENTS];
 +    string block;
@@ -168,22 +169,50 @@ index 6e14e77..e51abb9 100644
 +      open_segment(segment);
 +      start_stream(param_int(segment_key(segment, "count")), 3);
 +    end
++
++    // a commit held behind a snapshot for a frame that never opens, when rst_rf_n comes
++    segment = param_int("held_segment");
++    write_config(sweep_config(segment));
++    wait_driven(param_int("held_launch"));
++    reg_write(REG_CFG_TRIG_EN, 32'(param("held_trig")));
++    reg_write(REG_CFG_COMMIT, 32'h1);
++    reg_write(REG_CFG_TRIG_EN, 32'(param({sweep_config(segment), "_trig"})));
++    held_done = 1'b0;
++    fork
++      begin
++        reg_write(REG_CFG_COMMIT, 32'h1);
++        held_done = 1'b1;
++      end
++      begin
++        wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_paddr == REG_CFG_COMMIT);
++        wait_driven(param_int("held_low"));
++        #(random_fraction());
++        if (held_done || segment_driven >= param_int("held_high"))
++          fail($sformatf("the second commit %s before rst_rf_n at sample %0d", held_done ? "completed" : "still waits",
++                         segment_driven));
++        stop_stream();
++        kill[segment - 1] = rf_edge;
++        pulse_reset(0, 80.0);
++      end
++    join
++    open_segment(segment);
++    start_stream(param_int(segment_key(segment, "count")), 3);
 +    switch_off_when(param_int(segment_key(segment, "off")));
 +    wait_driven(param_int(segment_key(segment, "count")));
 +    stream_fill = 1'b0;
 +    kill[segment] = NEVER;
-+    for (int s = first - 1; s < first + count; s++) begin
++    for (int s = first - 1; s <= segment; s++) begin
 +      expect_segment(s, 0, param_int(segment_key(s, "kept")));
 +      register_segment(s, param_int(segment_key(s, "frames")), kill[s]);
 +    end
 +    expect_no_record(2000.0, "after the commit sweep");
 +
-+    // segment 10: rst_apb_n clears the staging registers, and the units keep the last snapshot
++    // rst_apb_n clears the staging registers, and the units keep the last snapshot
 +    pulse_reset(4, 80.0);
 +    expect_reset_registers();
 +    expect_staged_trig(32'h0, "after rst_apb_n");
-+    plain_segment(10);
-+    expect_no_record(1000.0, "after segment 10");
++    plain_segment(segment + 1);
++    expect_no_record(1000.0, "after the last segment");
 +    expect_register(REG_STATUS, 32'h0, '1, "STATUS");
 +    check_counters();
 +  endtask
@@ -191,7 +220,7 @@ index 6e14e77..e51abb9 100644
    initial begin : main
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-@@ -1896,7 +2062,7 @@ module penpont_mkr_tb;
+@@ -1896,7 +2091,7 @@ module penpont_mkr_tb;
      clock_phase[2] = PERIOD_DIG * random_fraction();
      clock_phase[3] = PERIOD_MEM * random_fraction();
      clock_phase[4] = PERIOD_APB * random_fraction();
@@ -200,7 +229,7 @@ index 6e14e77..e51abb9 100644
      load_case();
      fork
        begin
-@@ -1920,9 +2086,12 @@ module penpont_mkr_tb;
+@@ -1920,9 +2115,12 @@ module penpont_mkr_tb;
        "fullscale": run_fullscale();
        "reconfig": run_reconfig();
        "stream_break": run_stream_break();
