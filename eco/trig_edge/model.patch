@@ -231,7 +231,7 @@ index eb274e5..eea6b32 100755
      return 1 if tally.failed else 0
  
 diff --git a/model/penpont_model.py b/model/penpont_model.py
-index 0322eba..a7ce6a6 100644
+index 0322eba..ad68d0a 100644
 --- a/model/penpont_model.py
 +++ b/model/penpont_model.py
 @@ -272,20 +272,33 @@ def find_peak(bins_re, bins_im, n):
@@ -247,7 +247,7 @@ index 0322eba..a7ce6a6 100644
 +    return over
 +
 +
-+# The edge mode (TRIG_EDGE) is new in release 1.1; release 1.0 has the level mode alone, which a
++# The edge mode (TRIG_EDGE) comes with release 1.1. Release 1.0 has the level mode alone, which a
 +# configuration without "trig_edge" keeps on every point.
 +def trigger_flags(over, over_before, cfg):
 +    return cfg["trig_en"] & over & ~(cfg.get("trig_edge", 0) & over_before) & 0x1F
