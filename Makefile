@@ -45,7 +45,7 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
-signoff: views
+signoff: views edge
 	bash scripts/signoff.sh
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
 
@@ -99,7 +99,7 @@ check-floorplan: $(BUILD)/3_place.odb
 EDGE := build/$(DESIGN)_edge
 EDGE_PATCHES := rtl model bench cases
 EDGE_SOURCES := $(sort $(wildcard rtl/* tb/*.sv tests/*.py tests/cases/*/* model/*.py models/macros/*)) design.json \
-  $(wildcard eco/trig_edge/*.patch)
+  $(addprefix eco/trig_edge/,$(addsuffix .patch,$(EDGE_PATCHES)))
 
 # the release 1.0 sources are copied and patched; rtl/, tb/ and tests/ keep release 1.0
 edge-src: $(EDGE)/src/applied
@@ -110,7 +110,7 @@ $(EDGE)/src/applied: $(EDGE)/src.hash
 	mkdir -p $(EDGE)/src
 	cp -r rtl tb tests model models design.json $(EDGE)/src/
 	for patch in $(EDGE_PATCHES); do \
-	  [ ! -s eco/trig_edge/$$patch.patch ] || patch -p1 -s -d $(EDGE)/src < eco/trig_edge/$$patch.patch; \
+	  patch -p1 -s -d $(EDGE)/src < eco/trig_edge/$$patch.patch; \
 	done
 	touch $@
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# every landing: model, unit benches, the sign-off function group, the flow through placement
-# and the early sign-off of the placed database
+# every landing: model, unit benches, the sign-off function group, the release 1.1 bench, the flow through
+# placement and the early sign-off of the placed database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,6 +30,9 @@ step "trace unit bench" bash scripts/trace_unit.sh
 step "four-state reset simulation" bash scripts/reset_sim.sh
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/penpont_mkr.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
+step "release 1.1 sources patched from release 1.0" make edge-src
+step "sign-off lock, design and bench of release 1.1" \
+  signoff run signoff/penpont_mkr_edge.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_edge
 step "flow through global placement and floorplan check" make place THREADS="$threads"
 step "early sign-off of the placed database" \
   signoff run signoff/penpont_mkr.toml --early build/penpont_mkr/3_place.odb -j "$threads"

@@ -24,7 +24,8 @@ step() {
   fi
 }
 
-step "sign-off, every group in both modes" signoff run signoff/penpont_mkr.toml -D build="$build" -j "$threads"
+# release 1.0
+step "sign-off of release 1.0, every group in both modes" signoff run signoff/penpont_mkr.toml -D build="$build" -j "$threads"
 step "reference model" python3 model/check_model.py
 step "fft unit bench" bash scripts/fft_unit.sh
 step "trace unit bench" bash scripts/trace_unit.sh
@@ -36,6 +37,22 @@ for corner in ss tt ff; do
 done
 step "SLVT share and utilization" env DB="$build/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
 step "idle-to-full standard-cell power ratio" bash scripts/power_ratio.sh "$build/6_final.v" "$build/6_final.spef"
+
+# release 1.1, the trigger edge ECO on release 1.0's final database
+edge="${EDGE:-build/penpont_mkr_edge}"
+step "sign-off of release 1.1, every group in both modes" \
+  signoff run signoff/penpont_mkr_edge.toml -D build="$edge" -j "$threads"
+step "reference model of release 1.1" bash -c "cd $edge/src && python3 model/check_model.py"
+step "four-state reset simulation of release 1.1" env BUILD_DIR="$PWD/build/reset_sim_edge" \
+  bash scripts/reset_sim.sh "$edge"/src/rtl/*.sv
+step "scan shift through every chain of the release 1.1 netlist" bash scripts/scan_shift.sh "$edge/6_final.odb"
+for corner in ss tt ff; do
+  step "clock report of release 1.1 at $corner" env DB="$edge/6_final.odb" CORNER=$corner SPEF="$edge/6_final.spef" \
+    openroad -no_splash -exit scripts/clock_report.tcl
+done
+step "SLVT share and utilization of release 1.1" env DB="$edge/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
+step "idle-to-full standard-cell power ratio of release 1.1" env POWER_BUILD=build/power_ratio_edge \
+  bash scripts/power_ratio.sh "$edge/6_final.v" "$edge/6_final.spef"
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
