@@ -27,7 +27,7 @@ FINAL_INPUTS := $(BUILD)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gd
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
 
 OPENROAD := openroad -no_init -exit
-timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(BUILD)/stage_times.txt
+timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(or $(3),$(BUILD))/stage_times.txt
 
 # a stage reruns when the hash of its inputs changes
 stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
@@ -137,25 +137,26 @@ edge-change: $(EDGE)/7_change.odb
 edge-route: $(EDGE)/5_eco.odb
 
 $(EDGE)/1_synth.v: $(EDGE)/1_synth.hash
-	$(call timed,edge synth,BUILD=$(EDGE) RTL_FILES="$(EDGE_FILES)" yosys -q -l $(EDGE)/1_synth.log -c flow/lib/synth.tcl > /dev/null)
+	$(call timed,edge synth,BUILD=$(EDGE) RTL_FILES="$(EDGE_FILES)" yosys -q -l $(EDGE)/1_synth.log -c flow/lib/synth.tcl > /dev/null,$(EDGE))
 
 $(EDGE)/7_change.odb: $(EDGE)/7_change.hash
-	$(call timed,edge change,BUILD=$(EDGE) CHANGE=trig_edge CHANGE_START=$(BUILD)/6_final.odb $(OPENROAD) flow/lib/change.tcl > $(EDGE)/7_change.log 2>&1)
+	$(call timed,edge change,BUILD=$(EDGE) CHANGE=trig_edge CHANGE_START=$(BUILD)/6_final.odb $(OPENROAD) flow/lib/change.tcl > $(EDGE)/7_change.log 2>&1,$(EDGE))
 
-# a first short round finds the held nets that block the changed ones, which then give way
+# a first short round finds any further held nets that block the changed ones, which then give way
 $(EDGE)/5_eco.odb: $(EDGE)/7_route.hash
-	rm -f $(EDGE)/7_route_extra.txt $(EDGE)/7_route.log
-	$(call timed,edge route,for iterations in 5 64 64; do \
+	rm -f $(EDGE)/7_route_extra.txt $(EDGE)/7_route_cleared.txt $(EDGE)/7_route.log
+	$(call timed,edge route,for iterations in 10 64 64; do \
 	  BUILD=$(EDGE) ROUTE_ITERATIONS=$$iterations openroad -python -exit flow/lib/change_route.py >> $(EDGE)/7_route.log 2>&1; \
 	  grep -qx blocked $(EDGE)/7_route_status.txt || break; \
-	done; grep -qx clean $(EDGE)/7_route_status.txt)
+	done; grep -qx clean $(EDGE)/7_route_status.txt,$(EDGE))
 	BUILD=$(EDGE) python3 flow/lib/change_splice.py >> $(EDGE)/7_route.log
 	BUILD=$(EDGE) $(OPENROAD) flow/lib/change_read.tcl >> $(EDGE)/7_route.log 2>&1
+	BUILD=$(EDGE) $(OPENROAD) flow/lib/change_check.tcl > $(EDGE)/7_check.log 2>&1
 
 $(EDGE)/6_final.odb: $(EDGE)/6_final.hash
-	$(call timed,edge final,BUILD=$(EDGE) $(OPENROAD) flow/lib/final.tcl > $(EDGE)/6_final.log 2>&1)
+	$(call timed,edge final,BUILD=$(EDGE) $(OPENROAD) flow/lib/final.tcl > $(EDGE)/6_final.log 2>&1,$(EDGE))
 
 $(EDGE)/$(DESIGN).lef $(EDGE)/$(DESIGN)_ss.lib $(EDGE)/$(DESIGN)_ff.lib &: $(EDGE)/6_views.hash
-	$(call timed,edge views,for view in lef ss ff; do BUILD=$(EDGE) VIEW=$$view $(OPENROAD) flow/lib/views.tcl > $(EDGE)/6_views_$$view.log 2>&1; done)
+	$(call timed,edge views,for view in lef ss ff; do BUILD=$(EDGE) VIEW=$$view $(OPENROAD) flow/lib/views.tcl > $(EDGE)/6_views_$$view.log 2>&1; done,$(EDGE))
 
 FORCE:

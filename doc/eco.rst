@@ -48,8 +48,11 @@ patch              content
 ``bench.patch``    the edge-mode run of the testbench and the case folder of
                    the copy
 ``cases.patch``    the case generator's edge case and the generated case files
-``design.patch``   the design description of the copy, with the edge run
 ================== ============================================================
+
+The design description of release 1.1, ``eco/trig_edge/design.json``, names
+the patched copy's sources and bench, with the edge run added to the bench's
+runs.
 
 ECO stage
 =========

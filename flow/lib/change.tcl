@@ -84,5 +84,9 @@ set handle [open $out/7_change_nets.txt w]
 puts $handle [join $touched "\n"]
 close $handle
 
+set handle [open $out/7_change_cells.txt w]
+puts $handle [join [lmap inst $created {$inst getName}] "\n"]
+close $handle
+
 write_db $out/7_change.odb
 write_def $out/7_change.def

@@ -24,6 +24,61 @@ design.evalTclString("foreach lef [design_lefs] { read_lef $lef }")
 design.readDef(f"{build}/7_change.def")
 block = design.getBlock()
 
+# Held wiring on the lower layers over and beside a new cell leaves no way into its pins, so those nets give
+# way to the changed nets and are routed again with them.
+margin = int(float(os.environ.get("CLEAR_UM", "1.0")) * block.getDbUnitsPerMicron())
+tile = 5 * block.getDbUnitsPerMicron()
+lower = {"M1", "M2", "M3", "V1", "V2"}
+windows = {}
+for name in open(f"{build}/7_change_cells.txt").read().split():
+    box = block.findInst(name).getBBox()
+    window = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+    for tx in range(window[0] // tile, window[2] // tile + 1):
+        for ty in range(window[1] // tile, window[3] // tile + 1):
+            windows.setdefault((tx, ty), []).append(window)
+
+
+def near_new_cell(layer, x1, y1, x2, y2):
+    if layer not in lower:
+        return False
+    for tx in range(x1 // tile, x2 // tile + 1):
+        for ty in range(y1 // tile, y2 // tile + 1):
+            for wx1, wy1, wx2, wy2 in windows.get((tx, ty), ()):
+                if x1 < wx2 and x2 > wx1 and y1 < wy2 and y2 > wy1:
+                    return True
+    return False
+
+
+cleared = set()
+for net in block.getNets():
+    if net.getName() in changed or net.isSpecial() or net.getWire() is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    found = False
+    while not found and paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                if any(near_new_cell(layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()) for layer in layers):
+                    found = True
+                    break
+            elif near_new_cell(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                found = True
+                break
+    if found:
+        cleared.add(net.getName())
+changed |= cleared
+with open(f"{build}/7_route_cleared.txt", "w") as handle:
+    handle.write("\n".join(sorted(cleared)) + "\n")
+print(f"change: {len(cleared)} held nets near the new cells are routed again")
+for name in cleared:
+    odb.dbWire_destroy(block.findNet(name).getWire())
+
 held = 0
 shapes = 0
 for net in block.getNets():

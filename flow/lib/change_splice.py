@@ -6,8 +6,9 @@ import sys
 
 build = os.environ["BUILD"]
 changed = set(open(f"{build}/7_change_nets.txt").read().split())
-if os.path.exists(f"{build}/7_route_extra.txt"):
-    changed |= set(open(f"{build}/7_route_extra.txt").read().split())
+for extra in ("7_route_extra.txt", "7_route_cleared.txt"):
+    if os.path.exists(f"{build}/{extra}"):
+        changed |= set(open(f"{build}/{extra}").read().split())
 ENTRY = re.compile(r"^\s*- (\S+)", re.M)
 
 
