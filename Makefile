@@ -127,11 +127,11 @@ $(EDGE_HASHES): $(EDGE)/%.hash: FORCE
 
 $(EDGE)/7_change.hash: $(EDGE)/1_synth.v $(BUILD)/6_final.odb
 $(EDGE)/7_route.hash: $(EDGE)/7_change.odb
-$(EDGE)/6_final.hash: $(EDGE)/5_eco.odb
+$(EDGE)/6_final.hash: $(EDGE)/5_eco.odb $(EDGE)/7_check.log
 $(EDGE)/6_views.hash: $(EDGE)/6_final.odb
 $(EDGE)/1_synth.hash: $(EDGE)/src/applied
 
-edge: $(EDGE)/$(DESIGN).lef $(EDGE)/$(DESIGN)_ss.lib $(EDGE)/$(DESIGN)_ff.lib
+edge: $(EDGE)/7_check.log $(EDGE)/$(DESIGN).lef $(EDGE)/$(DESIGN)_ss.lib $(EDGE)/$(DESIGN)_ff.lib
 edge-synth: $(EDGE)/1_synth.v
 edge-change: $(EDGE)/7_change.odb
 edge-route: $(EDGE)/5_eco.odb
@@ -151,7 +151,11 @@ $(EDGE)/5_eco.odb: $(EDGE)/7_route.hash
 	done; grep -qx clean $(EDGE)/7_route_status.txt,$(EDGE))
 	BUILD=$(EDGE) python3 flow/lib/change_splice.py >> $(EDGE)/7_route.log
 	BUILD=$(EDGE) $(OPENROAD) flow/lib/change_read.tcl >> $(EDGE)/7_route.log 2>&1
-	BUILD=$(EDGE) $(OPENROAD) flow/lib/change_check.tcl > $(EDGE)/7_check.log 2>&1
+
+# timing of every path after the change, with extracted parasitics; stops on a negative slack
+$(EDGE)/7_check.log: $(EDGE)/5_eco.odb flow/lib/change_check.tcl
+	BUILD=$(EDGE) $(OPENROAD) flow/lib/change_check.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
 
 $(EDGE)/6_final.odb: $(EDGE)/6_final.hash
 	$(call timed,edge final,BUILD=$(EDGE) $(OPENROAD) flow/lib/final.tcl > $(EDGE)/6_final.log 2>&1,$(EDGE))

@@ -31,6 +31,7 @@ step "four-state reset simulation" bash scripts/reset_sim.sh
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/penpont_mkr.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 step "release 1.1 sources patched from release 1.0" make edge-src
+step "reference model of release 1.1" bash -c "cd build/penpont_mkr_edge/src && python3 model/check_model.py"
 step "sign-off lock, design and bench of release 1.1" \
   signoff run signoff/penpont_mkr_edge.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_edge
 step "flow through global placement and floorplan check" make place THREADS="$threads"

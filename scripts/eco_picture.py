@@ -11,9 +11,9 @@ import zlib
 import numpy
 
 if len(sys.argv) != 5:
-    sys.exit("usage: scripts/eco_picture.py DEF CELLS NETS PNG")
+    sys.exit("usage: scripts/eco_picture.py DEF CELLS NETS[,NETS...] PNG")
 definition, cells_file, nets_file, image = sys.argv[1:]
-for needed in (definition, cells_file, nets_file):
+for needed in (definition, cells_file, *nets_file.split(",")):
     if not os.path.isfile(needed):
         sys.exit(f"eco picture: {needed} is missing")
 new_cells = set(open(cells_file).read().split())
@@ -74,12 +74,13 @@ for entry in re.split(r"\n\s*- ", nets)[1:]:
             y = previous[1] if py == "*" else int(py)
             if previous is not None:
                 fill(min(x, previous[0]) / units, min(y, previous[1]) / units,
-                     max(x, previous[0]) / units + 0.1, max(y, previous[1]) / units + 0.1, (40, 90, 220))
+                     max(x, previous[0]) / units + 0.1, max(y, previous[1]) / units + 0.1, (120, 160, 235))
             else:
-                fill(x / units, y / units, x / units + 0.1, y / units + 0.1, (40, 90, 220))
+                fill(x / units, y / units, x / units + 0.1, y / units + 0.1, (120, 160, 235))
             previous = (x, y)
-for box in later:
-    fill(*box, (220, 30, 30))
+# the added cells are drawn 0.4 um larger on every side, so that they stay visible over the wiring
+for x1, y1, x2, y2 in later:
+    fill(x1 - 0.4, y1 - 0.4, x2 + 0.4, y2 + 0.4, (200, 0, 0))
 if added != len(new_cells):
     sys.exit(f"eco picture: {len(new_cells) - added} of the added cells are not placed in {definition}")
 

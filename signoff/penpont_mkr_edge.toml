@@ -20,7 +20,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 reason = "fill and decap cells give way to the cells that the ECO adds, and the gaps around them are filled again"
 
-# no release 1.0 cell moves or goes; the bound on added cells is derived in the run record of the ECO (runs/README.rst)
+# No release 1.0 cell moves or goes. The bound on added cells is the estimate that the run record of the ECO
+# derives (runs/README.rst, e01): 509 logic cells (22 registers, 465 cone cells copied from the patched netlist,
+# 22 flag and read-back gates), and at most two new fill cells beside each, one on either side of the gap that
+# it takes: 509 x 3 = 1,527.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -31,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 1527
 
 [[mode]]
 name = "func"

@@ -89,7 +89,13 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# A net and an instance of one name make the SPEF's node names ambiguous (net:node reads as instance:pin), so
+# the stage refuses such a name.
 proc new_net {name} {
+  set inst [$::block findInst $name]
+  if {$inst ne "NULL" && $inst ne ""} {
+    error "change: net $name would have the name of an instance"
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL" || $net eq ""} {
     error "change: net $name exists already"
@@ -102,6 +108,10 @@ proc new_cell {master name place} {
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL" || $cell eq ""} {
     error "change: no master $master"
+  }
+  set net [$::block findNet [odb_name $name]]
+  if {$net ne "NULL" && $net ne ""} {
+    error "change: instance $name would have the name of a net"
   }
   set inst [odb::dbInst_create $::block $cell [odb_name $name]]
   if {$inst eq "NULL" || $inst eq ""} {

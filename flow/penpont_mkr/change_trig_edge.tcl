@@ -56,9 +56,9 @@ proc insert_before {register master name pins input} {
 # t_n is low at a decided frame that is not the first of its stream
 set decide [instance {u_trace.decide$_SDFF_PP0_}]
 set here [centre $decide]
-set first [new_net eco_frame_first]
+set first [new_net eco_frame_first_net]
 gate INVx1 frame_first_inv $here [list A [new_qn {u_trace.frame_first$_SDFFE_PP0P_}] Y $first]
-set edge_off [new_net eco_edge_off]
+set edge_off [new_net eco_edge_off_net]
 gate OR2x2 edge_off $here [list A [nearest_copy [pin_net $decide QN] $here] B $first Y $edge_off]
 for {set point 0} {$point < 5} {incr point} {
   insert_before "res_flags\[$point\]\$_SDFFE_PP0P_" OA31x2 flag_edge_$point \
@@ -72,20 +72,20 @@ set here [centre $read]
 proc address {bit} {
   return [nearest_copy [port_net "apb_paddr\[$bit\]"] $::here]
 }
-set high_low [new_net eco_word9_high]
+set high_low [new_net eco_word9_high_net]
 gate OR4x1 word9_high $here [list A [address 3] B [address 4] C [address 6] D [address 7] Y $high_low]
-set high_high [new_net eco_word9_top]
+set high_high [new_net eco_word9_top_net]
 gate OR4x1 word9_top $here [list A [address 8] B [address 9] C [address 10] D [address 11] Y $high_high]
-set idle_word [new_net eco_word9_idle]
+set idle_word [new_net eco_word9_idle_net]
 gate NOR3x1 word9_idle $here [list A $high_low B $high_high \
   C [nearest_copy [pin_net [instance {u_regs.apb_state[0]$_DFF_P_}] QN] $here] Y $idle_word]
-set selected [new_net eco_word9_selected]
+set selected [new_net eco_word9_selected_net]
 gate AND4x1 word9_selected $here [list A [address 2] B [address 5] C [nearest_copy [port_net apb_psel] $here] \
   D [nearest_copy [pin_net [instance {rst_apb$_DFF_P_}] QN] $here] Y $selected]
-set read_off [new_net eco_word9_read_off]
+set read_off [new_net eco_word9_read_off_net]
 gate NAND2x1 word9_read_off $here [list A $idle_word B $selected Y $read_off]
 for {set bit 0} {$bit < 5} {incr bit} {
-  set term [new_net eco_edge_read_$bit]
+  set term [new_net eco_edge_read_${bit}_net]
   gate NOR2x1 edge_read_$bit $here [list A $read_off B [new_qn "u_regs.stage_trig_edge\[$bit\]\$_SDFFE_PP0P_"] Y $term]
   insert_before "apb_prdata\[[expr {$bit + 5}]\]\$_SDFFE_PP0P_" OR2x2 edge_read_or_$bit [list A $term] B
 }
