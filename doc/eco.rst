@@ -75,30 +75,51 @@ database.
    of the same function and clock beside which it starts
    (``stage_trig_en``, ``cfg_trig_en``, ``shadow_trig_en``, ``res_flags``,
    ``decide``).
-3. Two changed functions keep release 1.0's logic and add gates in front of
-   the register (``flow/penpont_mkr/change_trig_edge.tcl``). Each flag
+3. The flags keep release 1.0's logic and get gates in front of their
+   registers (``flow/penpont_mkr/change_trig_edge.tcl``): each flag
    register's input passes an OA31 gate that clears the flag when the point
    is in edge mode, was over in the previous frame, the frame is not the
-   first of its stream and ``decide`` is high. Bits 9:5 of ``apb_prdata``
-   take TRIG_EDGE through an OR gate in an IDLE cycle that selects word 9
-   outside reset, which reads the first flip-flop of the one-hot code that
-   synthesis gives the APB state machine. The stage stops if the patched
-   netlist codes that machine otherwise.
+   first of its stream and ``decide`` is high. Bits 9:5 of ``apb_prdata``,
+   which read TRIG_EDGE back, are remade instead: the input cones of these
+   five existing registers are copied from the patched netlist like those
+   of the new registers, and each register's D pin moves to its copy. The
+   first ECO run (e01) ORed TRIG_EDGE into the old input in an IDLE cycle
+   that selects word 9, which reads the same in every reachable state, but
+   equivalence compares next states in every state of the APB state machine,
+   unreachable ones too, and failed on these five bits. The old cones stay
+   placed and now drive nothing, since no cell may be removed.
 4. The new cells start at the mean place of the pins that they connect and
    are legalised by the detailed placer with every existing cell locked. The
    fill is taken out and put back by the filler, and each fill cell that
    comes back with its old master in its old place takes its old name, so
    that only the fill around the new cells changes. No existing cell is
    moved, resized or removed.
-5. The nets whose pins changed are routed again, and only those. In a
-   scratch copy read from DEF every other net becomes special wiring with
-   the same shapes, which the router keeps and routes around, with the
-   release 1.0 layer ranges (signals M2 to M7, clocks M4 to M7). The
-   changed nets' wiring is then spliced into the ECO's DEF
-   (``flow/lib/change_route.py``, ``change_splice.py``).
+5. The nets whose pins changed are routed again. The held wiring of other
+   nets on M1 to M3 that crosses a new cell's outline would leave the new
+   pins no way in, so those nets give way too and are routed again with the
+   changed ones. In a scratch copy read from DEF every other net becomes
+   special wiring with the same shapes, which the router keeps and routes
+   around, with the release 1.0 layer ranges (signals M2 to M7, clocks M4 to
+   M7). If the router's markers name held nets, those give way in a further
+   round. The routed nets' wiring is then spliced into the ECO's DEF
+   (``flow/lib/change_route.py``, ``change_splice.py``), and the wiring of
+   every net that is not routed again is copied unchanged. The router does
+   not keep every rule against special wiring: on e01 the sign-off found
+   corner spacing and end-of-line markers between rerouted and held nets.
+   So the spliced database is checked by the router's own rule checker in
+   20 um strips (``flow/lib/change_drc.tcl``), and the held nets in a marker
+   with a rerouted net give way in a new pass of the same steps, up to four.
+   Markers of held nets alone are release 1.0's own wiring and are left to
+   the sign-off, as in release 1.0.
 6. Timing is read on every path, not only the new ones, with extracted
    parasitics at SS and FF, because the changed nets and the loaded clock
-   leaves move release 1.0 paths too (``flow/lib/change_check.tcl``).
+   leaves move release 1.0 paths too (``flow/lib/change_check.tcl``). The
+   stage stops on a negative setup or hold slack. No cell of release 1.0 may
+   be resized or moved, so a repair can only change the ECO's own cells: the
+   drive of a copied gate, or a delay cell on a new net in a free site. The
+   first ECO run (e01) had no negative slack, so no repair was made and the
+   stage holds no repair step; a later change that needs one must add it to
+   ``flow/penpont_mkr/change_trig_edge.tcl``.
 7. The release 1.0 final and views stages write the ECO's final database,
    DEF, netlist, SPEF, GDS, LEF and Liberty views into
    ``build/penpont_mkr_edge``.

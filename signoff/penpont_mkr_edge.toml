@@ -13,17 +13,16 @@ odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
 # Release 1.1 is a functional ECO on release 1.0's final database (doc/eco.rst). Fill and decap cells are taken
-# out and put back by the filler, and those that gave way to the new cells are the only start cells not kept.
+# out and put back by the filler around the new cells; the frozen check does not count fill, so no exception is
+# listed (the first ECO sign-off, e01, failed on an exception for the fill that matched no change).
 [frozen]
 start = "build/penpont_mkr/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells give way to the cells that the ECO adds, and the gaps around them are filled again"
 
 # No release 1.0 cell moves or goes. The bound on added cells is the estimate that the run record of the ECO
-# derives (runs/README.rst, e01): 509 logic cells (22 registers, 465 cone cells copied from the patched netlist,
-# 22 flag and read-back gates), and at most two new fill cells beside each, one on either side of the gap that
-# it takes: 509 x 3 = 1,527.
+# derives (runs/README.rst, e02): 837 logic cells (22 registers, 808 cone cells copied from the patched netlist
+# for them and for the five remade read data bits, 7 flag gates), and at most two new fill cells beside each,
+# one on either side of the gap that it takes: 837 x 3 = 2,511.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -34,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1527
+max = 2511
 
 [[mode]]
 name = "func"
@@ -80,6 +79,15 @@ reason = "scan chains are stitched after placement; test_mode only opens the clo
 # 9-bit offsets of a lane become one 36-bit word), so their flip-flops do not pair with the RTL's by name
 [[retimed]]
 registers = ["u_align.field_offset*", "u_trace.u_cordic.queue*"]
+reason = "arrays mapped as memories by synthesis; names follow its word layout, so what they feed is compared by the random runs"
+
+# The FFT's fourth and fifth delay lines are arrays that synthesis maps as memories in the same way (their
+# flip-flops are u_fft.u_delay4.taps[0][0] to [0][335] and [1][..] in both releases' netlists). Release 1.0's
+# rtl check paired them with the RTL's words; on release 1.1's netlist, whose FFT cells are release 1.0's
+# unchanged, it left 188 of them and the registers that they feed unmatched (run e01), so they are compared by
+# the random runs like the arrays above.
+[[retimed]]
+registers = ["u_fft.u_delay4.taps*", "u_fft.u_delay5.taps*"]
 reason = "arrays mapped as memories by synthesis; names follow its word layout, so what they feed is compared by the random runs"
 
 [[allow]]

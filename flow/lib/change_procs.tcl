@@ -180,9 +180,14 @@ proc spread {rounds} {
 # Each new register is hung on the leaf clock net of its anchor, a register of the same clock beside which it is
 # placed, and the cone's inputs are taken from the copy of each signal nearest to the cone.
 proc import_cones {anchor_of} {
-  global cone_targets cone_cells cone_boundary
+  global cone_targets cone_remade cone_cells cone_boundary
   set mapped [dict create]
   set place [dict create]
+  # a remade register keeps its cell, and its copied cone starts beside it
+  foreach target $cone_remade {
+    lassign $target name d
+    dict set place $name [centre [instance $name]]
+  }
   foreach target $cone_targets {
     lassign $target name master d clock qn
     set anchor [instance [{*}$anchor_of $name]]
@@ -245,6 +250,14 @@ proc import_cones {anchor_of} {
     lassign $target name master d
     attach [instance $name] D [dict get $mapped $d]
   }
-  puts "change: [llength $cone_targets] registers and [llength $cone_cells] cells from the patched netlist"
+  # the remade registers' old cones stay in place, and drive nothing more
+  foreach target $cone_remade {
+    lassign $target name d
+    set flop [instance $name]
+    detach $flop D
+    attach $flop D [dict get $mapped $d]
+  }
+  puts "change: [llength $cone_targets] registers, [llength $cone_remade] remade, and [llength $cone_cells] cells\
+    from the patched netlist"
   return $mapped
 }

@@ -31,19 +31,32 @@ def main(netlist, patterns_file, out):
             if pin in OUTPUT_PINS:
                 driver[net] = (name, pin)
 
-    patterns = [line.strip() for line in open(patterns_file) if line.strip() and not line.startswith("#")]
-    targets = [name for name in cells
-               if any(re.fullmatch(pattern, name) for pattern in patterns)
-               and re.match(r"(S?DFF|DHL|DLL)", cells[name][0])]
+    # a line "remake PATTERN" names a register that the start database has: its input cone is copied and takes
+    # the place of the one that drives it there
+    lines = [line.split() for line in open(patterns_file) if line.strip() and not line.startswith("#")]
+    patterns = [words[-1] for words in lines if len(words) == 1]
+    remake_patterns = [words[1] for words in lines if len(words) == 2 and words[0] == "remake"]
+    if len(patterns) + len(remake_patterns) != len(lines):
+        sys.exit("eco_cones: a line of " + patterns_file + " is neither a pattern nor remake PATTERN")
+
+    def matching(pattern_list):
+        return [name for name in cells
+                if any(re.fullmatch(pattern, name) for pattern in pattern_list)
+                and re.match(r"(S?DFF|DHL|DLL)", cells[name][0])]
+
+    targets = matching(patterns)
+    remade = matching(remake_patterns)
     if not targets:
         sys.exit("eco_cones: no register matches " + patterns_file)
+    if remake_patterns and len(remade) < len(remake_patterns):
+        sys.exit("eco_cones: a remake line of " + patterns_file + " matches no register")
 
     def sequential(master):
         return re.match(r"(S?DFF|ICG|DHL|DLL|fake)", master) is not None
 
     imported = {}
     boundary = {}
-    for target in targets:
+    for target in targets + remade:
         seen = set()
         stack = [cells[target][1]["D"]]
         while stack:
@@ -76,6 +89,9 @@ def main(netlist, patterns_file, out):
             master, connections = cells[target]
             handle.write(f"  {{{tcl_word(target)} {master} {tcl_word(connections['D'])} {tcl_word(connections['CLK'])} "
                          f"{tcl_word(connections['QN'])}}}\n")
+        handle.write("}\nset cone_remade {\n")
+        for target in sorted(remade):
+            handle.write(f"  {{{tcl_word(target)} {tcl_word(cells[target][1]['D'])}}}\n")
         handle.write("}\nset cone_cells {\n")
         for name in sorted(imported):
             master, connections = cells[name]
@@ -87,7 +103,8 @@ def main(netlist, patterns_file, out):
             users = " ".join(tcl_word(target) for target in sorted(users))
             handle.write(f"  {{{tcl_word(net)} {kind} {tcl_word(name)} {pin or '{}'} {{{users}}}}}\n")
         handle.write("}\n")
-    print(f"eco_cones: {len(targets)} registers, {len(imported)} cells, {len(boundary)} boundary nets")
+    print(f"eco_cones: {len(targets)} registers, {len(remade)} remade, {len(imported)} cells, "
+          f"{len(boundary)} boundary nets")
 
 
 if __name__ == "__main__":

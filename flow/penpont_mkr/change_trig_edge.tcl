@@ -14,13 +14,6 @@ proc anchor_of {name} {
   error "change: no anchor for $name"
 }
 
-# The read-back term below takes the APB state IDLE from the first flip-flop of the one-hot code that synthesis
-# gives the state machine, so the patched netlist must keep that code.
-set log [read [open $out/1_synth.log]]
-if {![regexp {Recoding FSM `\$fsm\$\\u_regs\.apb_state[^\n]*\n[^\n]*one-hot[^\n]*\n\s*00 -> ---1\n} $log]} {
-  error "change: the APB state machine is no longer coded one-hot with IDLE in bit 0"
-}
-
 source $out/cones.tcl
 set mapped [import_cones anchor_of]
 
@@ -66,26 +59,4 @@ for {set point 0} {$point < 5} {incr point} {
           A2 [new_qn "u_trace.over_last\[$point\]\$_SDFFE_PP0P_"] A3 $edge_off] B1
 }
 
-# read-back of CFG_TRIG_EN bits 9:5 in an IDLE cycle that selects word 9 outside reset
-set read [instance {apb_prdata[5]$_SDFFE_PP0P_}]
-set here [centre $read]
-proc address {bit} {
-  return [nearest_copy [port_net "apb_paddr\[$bit\]"] $::here]
-}
-set high_low [new_net eco_word9_high_net]
-gate OR4x1 word9_high $here [list A [address 3] B [address 4] C [address 6] D [address 7] Y $high_low]
-set high_high [new_net eco_word9_top_net]
-gate OR4x1 word9_top $here [list A [address 8] B [address 9] C [address 10] D [address 11] Y $high_high]
-set idle_word [new_net eco_word9_idle_net]
-gate NOR3x1 word9_idle $here [list A $high_low B $high_high \
-  C [nearest_copy [pin_net [instance {u_regs.apb_state[0]$_DFF_P_}] QN] $here] Y $idle_word]
-set selected [new_net eco_word9_selected_net]
-gate AND4x1 word9_selected $here [list A [address 2] B [address 5] C [nearest_copy [port_net apb_psel] $here] \
-  D [nearest_copy [pin_net [instance {rst_apb$_DFF_P_}] QN] $here] Y $selected]
-set read_off [new_net eco_word9_read_off_net]
-gate NAND2x1 word9_read_off $here [list A $idle_word B $selected Y $read_off]
-for {set bit 0} {$bit < 5} {incr bit} {
-  set term [new_net eco_edge_read_${bit}_net]
-  gate NOR2x1 edge_read_$bit $here [list A $read_off B [new_qn "u_regs.stage_trig_edge\[$bit\]\$_SDFFE_PP0P_"] Y $term]
-  insert_before "apb_prdata\[[expr {$bit + 5}]\]\$_SDFFE_PP0P_" OR2x2 edge_read_or_$bit [list A $term] B
-}
+# CFG_TRIG_EN bits 9:5 are read back by the copied input cones of apb_prdata[9:5] (trig_edge_import.txt)

@@ -9,24 +9,66 @@ the frame, raises an RF trigger on a marker threshold and keeps a 256-frame
 history of 256-bit records that is read over AXI4-Stream. It is one flat block,
 `penpont_mkr`, in ASAP7 at 1.0625 GHz (SS 0.63 V 100 C), with 11 SRAM macros.
 
-<img src="doc/images/penpont_mkr_units.png" alt="Routed layout by unit" width="600">
+Release 1.1 adds an edge mode to the RF trigger: with CFG_TRIG_EN bit 5+i
+set, marker point i raises its flag only in the first frame in which it is
+over its threshold, instead of in every frame (Penpont-MKR specification,
+section Peak and markers; interface manual, section RF trigger). It is made
+as a functional ECO on release 1.0's routed database, and release 1.0 stays
+buildable from its own files: `rtl/`, the bench, `tests/cases/`,
+`design.json`, both SDC files and the memory models are release 1.0's, and
+the change is a patch set in `eco/trig_edge/` that make applies to a copy
+(doc/eco.rst).
 
-Routed layout of run r12, standard cells coloured by unit, memories outlined
-and named, and the clk_rf root gate, its branch buffers and gates A, F and T
-marked (`scripts/unit_picture.py`). The routing usage per 5 um tile and layer
-of the same run is in
-[doc/images/penpont_mkr_congestion.png](doc/images/penpont_mkr_congestion.png)
-(worst tile 57% on M3, none over 80%).
+<img src="doc/images/penpont_mkr_edge_eco.png" alt="Release 1.1 ECO cells and rerouted nets" width="600">
 
-**Status: signed off.** Run r12, `make signoff THREADS=12` from a fresh clone
-of commit `4880dc1` with no build folder, ended `SIGNOFF PASS` (28 checks
-passed, six not applicable) and all 11 of the project's own scripts passed.
-The release run, `signoff run signoff/penpont_mkr.toml --release` on r12's
-database from the project's checkout, ended `SIGNOFF PASS` with 29 checks
-passed, the lock included. `signoff/pending` is empty. The figures below come
-from run r12 (records in [runs/README.rst](runs/README.rst)).
+Release 1.1's layout (run @RUN@): release 1.0's cells grey, memories dark
+grey, the @CELLS@ logic cells that the ECO added red (drawn 0.4 um larger so
+that they show) and the wiring of the @NETS@ nets that it routed again light
+blue (`scripts/eco_picture.py`). The long vertical wires are the APB address
+and select nets, whose new loads beside the read data registers made the whole
+net route again. Release 1.0's cells by unit are in
+[doc/images/penpont_mkr_units.png](doc/images/penpont_mkr_units.png), and the
+routing usage of r12 in
+[doc/images/penpont_mkr_congestion.png](doc/images/penpont_mkr_congestion.png).
 
-## Targets and results
+@STATUS@
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with the RF trigger's edge mode, made as a
+functional ECO as the requirements' section Verification and sign-off gives
+for a change asked for as one:
+
+- `make edge-src` copies release 1.0's RTL, bench, cases, model and memory
+  models into `build/penpont_mkr_edge/src` and applies the patch set of
+  `eco/trig_edge/` (RTL, model, bench, cases). Release 1.1's design
+  description is `eco/trig_edge/design.json`.
+- `make edge` synthesizes the patched RTL with release 1.0's synthesis
+  script, then runs the ECO stage on release 1.0's `6_final.odb`, which make
+  rebuilds from the frozen files: the new registers and their input cones
+  copied from the patched netlist, placed in free sites beside their loads
+  with every release 1.0 cell locked, each register on the clock leaf of its
+  release 1.0 neighbour; the changed nets routed and spliced back; a timing
+  read of every path; then release 1.0's final and views stages into
+  `build/penpont_mkr_edge` (database, DEF, netlist, SPEF, GDS, LEF, Liberty
+  SS and FF). doc/eco.rst gives the method.
+- `signoff/penpont_mkr_edge.toml` includes the same locked limits, with a
+  `[frozen]` table from release 1.0's final database that keeps ports,
+  pins, pin order, outline and placement, and goals of no cell moved or
+  removed and at most 2,511 cells added (the estimate of the run record).
+- Release 1.0 holds no spare cells, so a metal-only change is not possible.
+  The base layers change where the new cells and the fill around them
+  stand, and the rerouted nets run on M2 to M7, so every mask of the block
+  may change.
+- The 22 new registers join no scan chain (doc/eco.rst, section Scan). Scan
+  shift still passes through all eight chains, but the new logic gets no
+  manufacturing test from scan and patterns for release 1.1 must treat the
+  new registers as unknown sources.
+
+@ECOTABLE@
+
+
+## Release 1.0 targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
