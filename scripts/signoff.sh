@@ -40,8 +40,10 @@ step "idle-to-full standard-cell power ratio" bash scripts/power_ratio.sh "$buil
 
 # release 1.1, the trigger edge ECO on release 1.0's final database
 edge="${EDGE:-build/penpont_mkr_edge}"
+# The ECO's run writes its figures into runs/signoff.csv (--record), against which its release run compares;
+# release 1.0's run compares against the rows of its own full run (r12).
 step "sign-off of release 1.1, every group in both modes" \
-  signoff run signoff/penpont_mkr_edge.toml -D build="$edge" -j "$threads"
+  signoff run signoff/penpont_mkr_edge.toml -D build="$edge" -j "$threads" --record
 step "reference model of release 1.1" bash -c "cd $edge/src && python3 model/check_model.py"
 step "four-state reset simulation of release 1.1" env BUILD_DIR="$PWD/build/reset_sim_edge" \
   bash scripts/reset_sim.sh "$edge"/src/rtl/*.sv

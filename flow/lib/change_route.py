@@ -125,13 +125,44 @@ detailed_route -output_drc {build}/7_route_drc.rpt -droute_end_iter {os.environ.
 report = open(f"{build}/7_route_drc.rpt").read()
 blocking = set()
 violations = 0
-for sources in re.findall(r"srcs:([^\n]*)", report):
+alone = []
+units = block.getDbUnitsPerMicron()
+for sources, *box in re.findall(r"srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)",
+                              report):
     violations += 1
+    held_here = set()
     for name in re.findall(r"net:(\S+)", sources):
         net = block.findNet(name)
         if name not in changed and net is not None and net.getSigType() not in ("POWER", "GROUND"):
-            blocking.add(name)
-print(f"change: {violations} router markers, {len(blocking)} held nets in them")
+            held_here.add(name)
+    blocking |= held_here
+    if not held_here:
+        alone.append([int(float(value) * units) for value in box])
+if violations and len(re.findall(r"srcs:", report)) != violations:
+    sys.exit("change: a router marker has no readable box")
+
+# A marker between changed nets alone (two pins of one cell, say) can stay when held wiring leaves the router no
+# other way; the held nets with wiring within 1 um of such a marker give way too.
+if alone:
+    reach = units
+    for net in block.getNets():
+        if net.getName() in changed or net.getSigType() in ("POWER", "GROUND") or not net.isSpecial():
+            continue
+        near = False
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                for x1, y1, x2, y2 in alone:
+                    if shape.xMin() < x2 + reach and shape.xMax() > x1 - reach and \
+                            shape.yMin() < y2 + reach and shape.yMax() > y1 - reach:
+                        near = True
+                        break
+                if near:
+                    break
+            if near:
+                break
+        if near:
+            blocking.add(net.getName())
+print(f"change: {violations} router markers, {len(blocking)} held nets in or beside them")
 with open(f"{build}/7_route_status.txt", "w") as handle:
     handle.write("clean\n" if violations == 0 else "blocked\n" if blocking else "open\n")
 if blocking:
@@ -139,7 +170,7 @@ if blocking:
         handle.write("\n".join(sorted(blocking)) + "\n")
     sys.exit(0)
 if violations:
-    sys.exit(f"change: {violations} router markers remain on the changed nets alone")
+    sys.exit(f"change: {violations} router markers remain on the changed nets alone, with no held net beside them")
 
 unrouted = [name for name in changed if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
