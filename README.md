@@ -104,6 +104,30 @@ The clock report at every corner is
 and hold path of each mode and corner is
 [runs/r12_worst_paths.txt](runs/r12_worst_paths.txt).
 
+## Power
+
+The chip should budget the block's sustained full-load power. It comes from
+the window of 2,048 clk_rf cycles of streaming frames that
+`scripts/power_ratio.sh` takes for the idle-to-full ratio, at TT with the
+routed netlist and SPEF (doc/integration.rst, section Power):
+
+| condition | standard cells | memories (estimate) | block | run |
+|---|---|---|---|---|
+| release 1.0, full load, sustained | 35.643 mW | 33.455 mW | 69.098 mW | r12 power ratio |
+| release 1.0, standby (RF_ON at 0) | 1.573 mW | 1.418 mW | 2.991 mW | r12 power ratio |
+| release 1.0, whole workload run, average | 14.7 mW | 47.2 mW | 61.9 mW | r12 sign-off (`power_mw`) |
+@POWER11@
+
+The sign-off's 61.9 mW is lower than the sustained 69.1 mW because its power
+check averages over the whole workload run, of which frames stream for only
+about a third (the resets, the table and configuration writes before the
+stream, and the drain and counter reads after it fill the rest), so the
+standard cells average 14.7 mW against 35.6 mW while frames stream. Its
+memory share is higher (47.2 against 33.5 mW) because it adds the 3 mW per
+memory that the specification's `power.macro_mw` states on top of the
+memories' typical-only views, 33.0 mW for the 11 macros. All activity comes
+from simulation without cell delays, so glitch power is not counted.
+
 ## RTL freeze
 
 The RTL was frozen at commit `2861caa`. One change has been made since, in
@@ -147,9 +171,35 @@ macros) is:
   CR-9). The branch wires are routed without a non-default rule (CR-3).
 - The capture mode of scan (`test_mode` at 1, `scan_en` at 0) is not
   constrained, and no test patterns are handed over.
-- `runs/signoff.csv` holds the figures of run r10, against which the record
-  check of r12 and of the release compared, because a release run cannot
-  write the record.
+- Release 1.0's release run of r12 compared its record against run r10's
+  figures, because a release run cannot write the record. `runs/signoff.csv`
+  now holds release 1.0's rows from a full `--record` run on r12's database,
+  which r13 and r13's release run matched, and release 1.1's rows from the
+  ECO's sign-off in the clean checkout run.
+
+Release 1.1 adds these:
+
+- The ECO stage has no timing repair step. No cell of release 1.0 may be
+  moved or resized, and the ECO's runs had no negative slack after routing,
+  so the stage only reads every path and stops on a negative slack; a
+  repair would have to size or add the ECO's own cells.
+- The 22 new registers are not scan cells, so the new logic has no scan
+  test, and capture patterns must treat them as unknown sources.
+- The five remade read data bits leave their release 1.0 input cones in
+  place, driving nothing, because the ECO removes no cell; they cost area
+  and leakage only.
+- Nets besides the changed ones were routed again: those whose M1 to M3
+  wiring crossed a new cell, and those in or beside the router's markers
+  (counts in the release 1.1 table). Their new wiring is checked by the
+  sign-off like every net, but their delays differ from release 1.0's.
+- The FFT's fourth and fifth delay lines are listed under `[[retimed]]` in
+  release 1.1's configuration, because its rtl check left them unpaired on
+  the first ECO run although their cells are release 1.0's (runs/README.rst,
+  e01).
+- The bench has no run in which the frame tag wraps at 2^16 between two
+  frames of one stream, which the first-frame rule reads (tag not the last
+  tag plus 1). The trace unit bench (`scripts/trace_unit.sh`) is release
+  1.0's and does not drive the new ports.
 
 ## Hand-off
 
