@@ -21,17 +21,33 @@ the change is a patch set in `eco/trig_edge/` that make applies to a copy
 
 <img src="doc/images/penpont_mkr_edge_eco.png" alt="Release 1.1 ECO cells and rerouted nets" width="600">
 
-Release 1.1's layout (run @RUN@): release 1.0's cells grey, memories dark
-grey, the @CELLS@ logic cells that the ECO added red (drawn 0.4 um larger so
-that they show) and the wiring of the @NETS@ nets that it routed again light
-blue (`scripts/eco_picture.py`). The long vertical wires are the APB address
+Release 1.1's layout (run e01, the first ECO run): release 1.0's cells grey, memories dark
+grey, the 509 logic cells that the ECO added red (drawn 0.4 um larger so
+that they show) and the wiring of the 1,611 nets that it routed again light
+blue (`scripts/eco_picture.py`). The long vertical wires run to the APB pins on the south edge: the address
 and select nets, whose new loads beside the read data registers made the whole
 net route again. Release 1.0's cells by unit are in
 [doc/images/penpont_mkr_units.png](doc/images/penpont_mkr_units.png), and the
 routing usage of r12 in
 [doc/images/penpont_mkr_congestion.png](doc/images/penpont_mkr_congestion.png).
 
-@STATUS@
+**Status: release 1.0 signed off; release 1.1 not signed off yet.**
+
+- Release 1.0 (tag `v1.0`) stays buildable from its own files. Run r13
+  rebuilt it with `make views THREADS=12` in a fresh clone with an empty
+  build folder, and every sign-off figure equals r12's. Its release run,
+  `signoff run signoff/penpont_mkr.toml --release` from the project's
+  checkout, ended `SIGNOFF PASS` with 29 checks passed (runs/README.rst, r13
+  and r13 release).
+- Release 1.1's specification, interface manual, reference model, patch set,
+  bench runs and ECO stage are in place, and its bench, coverage and mutants
+  pass at the bars of release 1.0 (e01). The first ECO run, e01, ended
+  `SIGNOFF FAIL` (24 passed; equiv, rtl, frozen, routing and drc failed), and
+  the stage was changed for each cause. The second, e02, in the clean
+  checkout's `make signoff` at commit `609931b`, had not finished its
+  routing passes when this was written (runs/README.rst, e02). `make signoff`
+  has therefore not ended for both releases, no release run of 1.1 was made,
+  and `v1.1` is not tagged.
 
 ## Release 1.1
 
@@ -65,7 +81,28 @@ for a change asked for as one:
   manufacturing test from scan and patterns for release 1.1 must treat the
   new registers as unknown sources.
 
-@ECOTABLE@
+The ECO's figures, from the two ECO runs (runs/README.rst, e01 and e02;
+timing before is release 1.0's r13 sign-off, which equals r12):
+
+| item | e01 (commit `299db68`) | e02 (commit `609931b`) |
+|---|---|---|
+| logic cells added | 509: 22 registers, 465 copied cone cells, 22 flag and read-back gates | 837: 22 registers, 808 copied cone cells (five read data bits remade), 7 flag gates |
+| fill and decap cells | 779 gave way, 613 new | 1,222 gave way |
+| cells moved, removed, resized | 0 (goals pass) | 0 by construction, not yet judged |
+| connections changed on release 1.0 cells | 10 D pins (`scripts/netlist_diff.py`) | 5 flag and 5 read data D pins |
+| nets added | 509 | not yet read |
+| nets routed again | 1,611: 744 changed (235 of them routed before), 867 held nets whose M1-M3 wiring crossed a new cell | 2,414 after pass 1 (1,169 changed, 1,245 crossing), more in pass 2 |
+| setup slack, worst | +18.5 ps before, +19.7 ps after (func, SS) | not run |
+| hold slack, worst | +6.4 ps before, +4.8 ps after (FF, `open_tag[8]` to `open_tag[13]`) | not run |
+| sign-off | `SIGNOFF FAIL`, 24 passed; equiv, rtl, frozen, routing, drc failed | not run |
+| own scripts | all 9 pass on e01's database | not run |
+| clock report | clk_rf 8,772 sinks (17 new), pclk 338 (5 new); skew 51.3, 41.1, 36.0 ps at SS, TT, FF; gates and latest leaf as r12 within 0.6 ps | not run |
+
+e01's clock report and worst paths are
+[runs/e01_clock_report.txt](runs/e01_clock_report.txt) and
+[runs/e01_worst_paths.txt](runs/e01_worst_paths.txt), its netlist diff
+[runs/e01_netlist_diff.txt](runs/e01_netlist_diff.txt).
+
 
 
 ## Release 1.0 targets and results
@@ -116,7 +153,8 @@ routed netlist and SPEF (doc/integration.rst, section Power):
 | release 1.0, full load, sustained | 35.643 mW | 33.455 mW | 69.098 mW | r12 power ratio |
 | release 1.0, standby (RF_ON at 0) | 1.573 mW | 1.418 mW | 2.991 mW | r12 power ratio |
 | release 1.0, whole workload run, average | 14.7 mW | 47.2 mW | 61.9 mW | r12 sign-off (`power_mw`) |
-@POWER11@
+| release 1.1 (e01, not signed off), full load, sustained | 35.675 mW | 33.455 mW | 69.130 mW | e01 power ratio |
+| release 1.1 (e01), standby | 1.575 mW | 1.418 mW | 2.993 mW | e01 power ratio |
 
 The sign-off's 61.9 mW is lower than the sustained 69.1 mW because its power
 check averages over the whole workload run, of which frames stream for only
