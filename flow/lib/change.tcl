@@ -32,6 +32,14 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# One free site on either side of each new cell keeps the pin density of the new cells' area low enough for the
+# router: without it the copied read data cones packed beside the read data registers, where the second ECO run
+# (e02) left router markers in every round of its second pass.
+set padding_sites [expr {[info exists ::env(CHANGE_PADDING)] ? $::env(CHANGE_PADDING) : 1}]
+if {$padding_sites > 0} {
+  set_placement_padding -left $padding_sites -right $padding_sites \
+    -instances [get_cells [lmap inst $created {$inst getName}]]
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

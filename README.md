@@ -44,8 +44,10 @@ routing usage of r12 in
   pass at the bars of release 1.0 (e01). The first ECO run, e01, ended
   `SIGNOFF FAIL` (24 passed; equiv, rtl, frozen, routing and drc failed), and
   the stage was changed for each cause. The second, e02, in the clean
-  checkout's `make signoff` at commit `609931b`, had not finished its
-  routing passes when this was written (runs/README.rst, e02). `make signoff`
+  checkout's `make signoff` at commit `609931b`, was stopped in the second
+  routing pass, whose router markers did not converge in the packed area of
+  the copied read data cones (runs/README.rst, e02); the new cells now get
+  one free site on either side. `make signoff`
   has therefore not ended for both releases, no release run of 1.1 was made,
   and `v1.1` is not tagged.
 
@@ -91,11 +93,11 @@ timing before is release 1.0's r13 sign-off, which equals r12):
 | cells moved, removed, resized | 0 (goals pass) | 0 by construction, not yet judged |
 | connections changed on release 1.0 cells | 10 D pins (`scripts/netlist_diff.py`) | 5 flag and 5 read data D pins |
 | nets added | 509 | not yet read |
-| nets routed again | 1,611: 744 changed (235 of them routed before), 867 held nets whose M1-M3 wiring crossed a new cell | 2,414 after pass 1 (1,169 changed, 1,245 crossing), more in pass 2 |
+| nets routed again | 1,611: 744 changed (235 of them routed before), 867 held nets whose M1-M3 wiring crossed a new cell | 2,414 after pass 1 (1,169 changed, 1,245 crossing), more in pass 2; stopped unconverged |
 | setup slack, worst | +18.5 ps before, +19.7 ps after (func, SS) | not run |
 | hold slack, worst | +6.4 ps before, +4.8 ps after (FF, `open_tag[8]` to `open_tag[13]`) | not run |
 | sign-off | `SIGNOFF FAIL`, 24 passed; equiv, rtl, frozen, routing, drc failed | not run |
-| own scripts | all 9 pass on e01's database | not run |
+| own scripts | all 8 of release 1.1 pass on e01's database | not run |
 | clock report | clk_rf 8,772 sinks (17 new), pclk 338 (5 new); skew 51.3, 41.1, 36.0 ps at SS, TT, FF; gates and latest leaf as r12 within 0.6 ps | not run |
 
 e01's clock report and worst paths are
