@@ -89,7 +89,9 @@ database.
    unreachable ones too, and failed on these five bits. The old cones stay
    placed and now drive nothing, since no cell may be removed.
 4. The new cells start at the mean place of the pins that they connect and
-   are legalised by the detailed placer with every existing cell locked. The
+   are legalised by the detailed placer with every existing cell locked and
+   one free site on either side of each new cell, which keeps the pin
+   density of their area down for the router. The
    fill is taken out and put back by the filler, and each fill cell that
    comes back with its old master in its old place takes its old name, so
    that only the fill around the new cells changes. No existing cell is
@@ -109,6 +111,8 @@ database.
    So the spliced database is checked by the router's own rule checker in
    20 um strips (``flow/lib/change_drc.tcl``), and the held nets in a marker
    with a rerouted net give way in a new pass of the same steps, up to four.
+   A router marker between changed nets alone, which no held net causes,
+   frees the held nets with wiring within 1 um of it for the next round.
    Markers of held nets alone are release 1.0's own wiring and are left to
    the sign-off, as in release 1.0.
 6. Timing is read on every path, not only the new ones, with extracted
