@@ -97,6 +97,11 @@ timing before is release 1.0's r13 sign-off, which equals r12):
 | setup slack, worst | +18.5 ps before, +19.7 ps after (func, SS) | not run |
 | hold slack, worst | +6.4 ps before, +4.8 ps after (FF, `open_tag[8]` to `open_tag[13]`) | not run |
 | sign-off | `SIGNOFF FAIL`, 24 passed; equiv, rtl, frozen, routing, drc failed | not run |
+| bench on the patched RTL | 19 of 19 items (12 runs, `edge` among them, and the same runs with probes), frame period 256, trigger latency 295 | same RTL and bench |
+| bench on the synthesized and final netlists (gatesim) | 24 of 24 | not run |
+| coverage, design's bench | 99.6% lines, 99.4% branches (bar 90%) | same RTL and bench |
+| mutants, design's bench | 90% of 30 (bar 85%), 95% of 20 in control (bar 70%) | same RTL and bench |
+| frame period, trigger latency, power (sign-off) | 256 cycles, 295 cycles, 61.9 mW | not run |
 | own scripts | all 8 of release 1.1 pass on e01's database | not run |
 | clock report | clk_rf 8,772 sinks (17 new), pclk 338 (5 new); skew 51.3, 41.1, 36.0 ps at SS, TT, FF; gates and latest leaf as r12 within 0.6 ps | not run |
 
@@ -104,8 +109,6 @@ e01's clock report and worst paths are
 [runs/e01_clock_report.txt](runs/e01_clock_report.txt) and
 [runs/e01_worst_paths.txt](runs/e01_worst_paths.txt), its netlist diff
 [runs/e01_netlist_diff.txt](runs/e01_netlist_diff.txt).
-
-
 
 ## Release 1.0 targets and results
 
@@ -296,6 +299,7 @@ every view; the later commits add records, documents and pictures only.
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface manual, unit interfaces, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
+| `eco/trig_edge/` | release 1.1's patch set and design description |
 
 ## Tools
 
@@ -312,7 +316,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model check, the FFT and trace unit benches, the four-state reset
 simulation, `signoff run signoff/penpont_mkr.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with
+lock,design,bench,coverage,mutants`, release 1.1's patched sources with its
+model check and `signoff run signoff/penpont_mkr_edge.toml --only
+lock,design,bench`, the flow through global placement with
 the floorplan check, `signoff run --early` on the placed database and the SLVT
 share, and ends with a line `N passed, M failed`.
 
@@ -320,7 +326,12 @@ share, and ends with a line `N passed, M failed`.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make final`, `make views` | clock tree with clock repair, routing, threshold-flavour ECO on the routed database (no rerouting), final database with netlist, SPEF and GDS, LEF and Liberty views |
-| `make signoff` | rebuilds everything from a clean checkout and runs `signoff run signoff/penpont_mkr.toml` and the project's own scripts (`scripts/signoff.sh`) |
+| `make signoff` | rebuilds release 1.0 and the release 1.1 ECO from a clean checkout, then runs both sign-offs (release 1.1's with `--record`) and the project's own scripts on both (`scripts/signoff.sh`) |
+| `make edge-src`, `make edge-synth`, `make edge-change`, `make edge-route`, `make edge` | release 1.1: patched copy of the sources, its synthesis, the ECO change on release 1.0's final database, the ECO routing passes, and the timing read, final database and views in `build/penpont_mkr_edge` |
+| `signoff run signoff/penpont_mkr_edge.toml` | the full sign-off of release 1.1 |
+| `python3 scripts/eco_picture.py DEF CELLS NETS[,NETS] PNG` | picture of an ECO's added cells and rerouted wiring |
+| `python3 scripts/netlist_diff.py BEFORE.v AFTER.v` | instances and nets added and removed, and connections changed, between two netlists |
+| `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` | worst setup and hold path of each mode and corner from a sign-off run's timing reports |
 | `bash scripts/power_ratio.sh NETLIST SPEF` | idle-to-full standard-cell power ratio from the bench's idle and workload runs on a netlist |
 | `bash scripts/scan_shift.sh DATABASE` | scan shift through every chain of a placed or routed database |
 | `openroad -exit scripts/clock_report.tcl` | insertion and skew, with `DB`, `CORNER` and `SPEF` set |
