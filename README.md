@@ -46,8 +46,9 @@ routing usage of r12 in
   the stage was changed for each cause. The second, e02, in the clean
   checkout's `make signoff` at commit `609931b`, was stopped in the second
   routing pass, whose router markers did not converge in the packed area of
-  the copied read data cones (runs/README.rst, e02); the new cells now get
-  one free site on either side. `make signoff`
+  the copied read data cones (runs/README.rst, e02). A third run, e03, with
+  one free site on either side of each new cell, showed the same pattern in
+  its first passes and was stopped at the end of the session. `make signoff`
   has therefore not ended for both releases, no release run of 1.1 was made,
   and `v1.1` is not tagged.
 
