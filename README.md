@@ -223,6 +223,11 @@ macros) is:
 
 Release 1.1 adds these:
 
+- Release 1.1 is not signed off: the ECO's routing does not converge yet
+  (runs e02 and e03), and `signoff/pending` lists the ECO's routing and drc
+  checks for it. No clean checkout run of both releases has ended, no
+  release run of 1.1 was made, no DRC seed draw was run on a 1.1 GDS, and
+  `v1.1` is not tagged.
 - The ECO stage has no timing repair step. No cell of release 1.0 may be
   moved or resized, and the ECO's runs had no negative slack after routing,
   so the stage only reads every path and stops on a negative slack; a
