@@ -118,8 +118,7 @@ EDGE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco
 EDGE_SYNTH_INPUTS = $(EDGE_FILES) $(wildcard models/macros/*.sv) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
 EDGE_CHANGE_INPUTS = $(EDGE)/1_synth.v $(BUILD)/6_final.odb $(LOAD) flow/lib/change.tcl flow/lib/change_procs.tcl \
   flow/lib/eco_cones.py $(BLOCK)/change_trig_edge.tcl $(BLOCK)/trig_edge_import.txt
-EDGE_ROUTE_INPUTS = $(EDGE)/7_change.odb flow/lib/change_route.py flow/lib/change_splice.py flow/lib/change_read.tcl \
-  flow/lib/change_drc.tcl
+EDGE_ROUTE_INPUTS = $(EDGE)/7_change.odb $(LOAD) flow/lib/change_route.tcl
 EDGE_FINAL_INPUTS = $(EDGE)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
 EDGE_VIEWS_INPUTS = $(EDGE)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
 EDGE_HASHES := $(addprefix $(EDGE)/,1_synth.hash 7_change.hash 7_route.hash 6_final.hash 6_views.hash)
@@ -143,20 +142,12 @@ $(EDGE)/1_synth.v: $(EDGE)/1_synth.hash
 $(EDGE)/7_change.odb: $(EDGE)/7_change.hash
 	$(call timed,edge change,BUILD=$(EDGE) CHANGE=trig_edge CHANGE_START=$(BUILD)/6_final.odb $(OPENROAD) flow/lib/change.tcl > $(EDGE)/7_change.log 2>&1,$(EDGE))
 
-# A first short round finds any further held nets that block the changed ones, which then give way. The spliced
-# database is then checked by the router's rule checker, and held nets in its markers give way in a new pass.
+# The router routes the changed nets on the change's database, where every other net keeps its release 1.0 wiring;
+# the nets whose wiring changed against release 1.0 are then counted.
 $(EDGE)/5_eco.odb: $(EDGE)/7_route.hash
-	rm -f $(EDGE)/7_route_extra.txt $(EDGE)/7_route_cleared.txt $(EDGE)/7_route.log
-	$(call timed,edge route,for pass in 1 2 3 4; do \
-	  for iterations in 10 64 64 64 64 64; do \
-	    BUILD=$(EDGE) ROUTE_ITERATIONS=$$iterations openroad -python -exit flow/lib/change_route.py >> $(EDGE)/7_route.log 2>&1; \
-	    grep -qx blocked $(EDGE)/7_route_status.txt || break; \
-	  done; grep -qx clean $(EDGE)/7_route_status.txt; \
-	  BUILD=$(EDGE) python3 flow/lib/change_splice.py >> $(EDGE)/7_route.log; \
-	  BUILD=$(EDGE) $(OPENROAD) flow/lib/change_read.tcl >> $(EDGE)/7_route.log 2>&1; \
-	  BUILD=$(EDGE) $(OPENROAD) flow/lib/change_drc.tcl >> $(EDGE)/7_route.log 2>&1; \
-	  grep -qx blocked $(EDGE)/7_route_status.txt || break; \
-	done; grep -qx clean $(EDGE)/7_route_status.txt,$(EDGE))
+	$(call timed,edge route,BUILD=$(EDGE) $(OPENROAD) flow/lib/change_route.tcl > $(EDGE)/7_route.log 2>&1,$(EDGE))
+	BEFORE=$(BUILD)/6_final.odb AFTER=$@ LIST=$(EDGE)/7_route_nets.txt openroad -python -exit scripts/route_diff.py \
+	  > $(EDGE)/7_route_diff.txt 2>&1 || { cat $(EDGE)/7_route_diff.txt; exit 1; }
 
 # timing of every path after the change, with extracted parasitics; stops on a negative slack
 $(EDGE)/7_check.log: $(EDGE)/5_eco.odb flow/lib/change_check.tcl

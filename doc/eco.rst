@@ -96,25 +96,29 @@ database.
    comes back with its old master in its old place takes its old name, so
    that only the fill around the new cells changes. No existing cell is
    moved, resized or removed.
-5. The nets whose pins changed are routed again. The held wiring of other
-   nets on M1 to M3 that crosses a new cell's outline would leave the new
-   pins no way in, so those nets give way too and are routed again with the
-   changed ones. In a scratch copy read from DEF every other net becomes
-   special wiring with the same shapes, which the router keeps and routes
-   around, with the release 1.0 layer ranges (signals M2 to M7, clocks M4 to
-   M7). If the router's markers name held nets, those give way in a further
-   round. The routed nets' wiring is then spliced into the ECO's DEF
-   (``flow/lib/change_route.py``, ``change_splice.py``), and the wiring of
-   every net that is not routed again is copied unchanged. The router does
-   not keep every rule against special wiring: on e01 the sign-off found
-   corner spacing and end-of-line markers between rerouted and held nets.
-   So the spliced database is checked by the router's own rule checker in
-   20 um strips (``flow/lib/change_drc.tcl``), and the held nets in a marker
-   with a rerouted net give way in a new pass of the same steps, up to four.
-   A router marker between changed nets alone, which no held net causes,
-   frees the held nets with wiring within 1 um of it for the next round.
-   Markers of held nets alone are release 1.0's own wiring and are left to
-   the sign-off, as in release 1.0.
+5. The nets whose pins changed are routed on the change's database, where
+   every other net keeps its release 1.0 wiring as ordinary routed wiring
+   (``flow/lib/change_route.tcl``). The global router gives every net its
+   guides again, and the detailed router, with the release 1.0 layer ranges
+   (signals M2 to M7, clocks M4 to M7) and iteration bound (64), reads the
+   existing wiring as routed: its first iteration routes only the nets
+   without wiring, and each later iteration rips up and routes again only
+   the nets in one of its markers, a release 1.0 net beside a new cell among
+   them. Since the held wiring is ordinary wiring, the router keeps every
+   rule against it, corner spacing and end-of-line keep-out included. The
+   stage stops if a marker is left or a changed net has no wiring. The
+   old inputs of the remade read data registers keep their driver alone and
+   are left unrouted; their release 1.0 guides are cleared, since the router
+   stops on a pin that no guide visits. ``scripts/route_diff.py`` then
+   compares every signal net's wiring, shape for shape, with release 1.0's
+   final database and lists the nets whose wiring changed or is new
+   (``7_route_diff.txt``, ``7_route_nets.txt``).
+
+   The runs e01 to e03 routed the changed nets in a scratch copy in which
+   every other net was special wiring. The router does not keep corner
+   spacing and end-of-line rules against special wiring, and freeing the
+   held nets in each marker for a further pass did not converge (e02 and e03
+   in ``runs/README.rst``); that method was replaced by the one above.
 6. Timing is read on every path, not only the new ones, with extracted
    parasitics at SS and FF, because the changed nets and the loaded clock
    leaves move release 1.0 paths too (``flow/lib/change_check.tcl``). The
