@@ -16,16 +16,16 @@ penpont_mkr,timed_endpoints,43740
 penpont_mkr,wire_length_um,325822
 penpont_mkr-edge,bench_frame_cycles,256
 penpont_mkr-edge,bench_trigger_latency_cycles,295
-penpont_mkr-edge,cell_area_um2,9590.14
+penpont_mkr-edge,cell_area_um2,9618.54
 penpont_mkr-edge,core_area_um2,22737.8
 penpont_mkr-edge,die_area_um2,24361.4
 penpont_mkr-edge,excepted_endpoints,3144
 penpont_mkr-edge,exceptions,80
-penpont_mkr-edge,hold_slack_ns,0.004822
+penpont_mkr-edge,hold_slack_ns,0.006127
 penpont_mkr-edge,max_delays_ns,15.791
 penpont_mkr-edge,period_ns,0.941
-penpont_mkr-edge,power_mw,61.9114
-penpont_mkr-edge,setup_slack_ns,0.01974
+penpont_mkr-edge,power_mw,61.9139
+penpont_mkr-edge,setup_slack_ns,0.019496
 penpont_mkr-edge,synth_cells,62120
 penpont_mkr-edge,timed_endpoints,43784
-penpont_mkr-edge,wire_length_um,329292
+penpont_mkr-edge,wire_length_um,331182
