@@ -1,6 +1,6 @@
-=====================================
+======================================
 Penpont-MKR release 1.1 functional ECO
-=====================================
+======================================
 
 Release 1.1 adds the edge mode of the RF trigger (Penpont-MKR specification,
 section Peak and markers) to the signed-off layout of release 1.0 as a
@@ -125,8 +125,9 @@ database.
    stage stops on a negative setup or hold slack. No cell of release 1.0 may
    be resized or moved, so a repair can only change the ECO's own cells: the
    drive of a copied gate, or a delay cell on a new net in a free site. The
-   first ECO run (e01) had no negative slack, so no repair was made and the
-   stage holds no repair step; a later change that needs one must add it to
+   ECO runs e01 and e04 had no negative slack (e04: +19.50 ps setup, +0.875
+   ps hold in this read, +19.50 and +6.13 ps at sign-off), so no repair was
+   made and the stage holds no repair step; a later change that needs one must add it to
    ``flow/penpont_mkr/change_trig_edge.tcl``.
 7. The release 1.0 final and views stages write the ECO's final database,
    DEF, netlist, SPEF, GDS, LEF and Liberty views into
@@ -156,8 +157,12 @@ Sign-off
 
 ``signoff/penpont_mkr_edge.toml`` includes the specification's limits of
 release 1.0 unchanged. Its [frozen] table starts from release 1.0's final
-database and keeps ports, pins, pin order, outline and placement, with the
-fill that gave way to the new cells listed as the only exception. Its own
-goals are no cell moved or removed, and a bound on the cells added that the
-ECO's run record derives. Equivalence compares the ECO's final netlist with
-the patched RTL synthesised again.
+database and keeps ports, pins, pin order, outline and placement, with no
+exception: the frozen check does not count fill, so the fill that gave way
+to the new cells needs none (e01 failed on such an exception, which matched
+nothing). Its own goals are no cell moved or removed, and at most 2,511
+cells added: the change's 837 logic cells and at most two new fill cells
+beside each, as the configuration's comment derives. The check counts
+logic cells only: e04 and e05 added 837. Equivalence compares the ECO's final netlist with the patched RTL
+synthesised again. The runs e04 (working build) and e05 (fresh clone) ended
+their sign-off with every group passed (runs/README.rst).

@@ -21,36 +21,41 @@ the change is a patch set in `eco/trig_edge/` that make applies to a copy
 
 <img src="doc/images/penpont_mkr_edge_eco.png" alt="Release 1.1 ECO cells and rerouted nets" width="600">
 
-Release 1.1's layout (run e01, the first ECO run): release 1.0's cells grey, memories dark
-grey, the 509 logic cells that the ECO added red (drawn 0.4 um larger so
-that they show) and the wiring of the 1,611 nets that it routed again light
-blue (`scripts/eco_picture.py`). The long vertical wires run to the APB pins on the south edge: the address
-and select nets, whose new loads beside the read data registers made the whole
-net route again. Release 1.0's cells by unit are in
+Release 1.1's layout (run e04): release 1.0's cells grey, memories dark
+grey, the 837 logic cells that the ECO added red (drawn 0.4 um larger so
+that they show) and the wiring of the 1,357 nets with new wiring light blue
+(`scripts/eco_picture.py` on e04's final DEF, with the cell list of the
+change and the net list of `scripts/route_diff.py`). The long vertical wires
+run to the APB pins on the south edge: the address and select nets, whose
+new loads in the copied read data cones made the whole net route again.
+Release 1.0's cells by unit are in
 [doc/images/penpont_mkr_units.png](doc/images/penpont_mkr_units.png), and the
 routing usage of r12 in
 [doc/images/penpont_mkr_congestion.png](doc/images/penpont_mkr_congestion.png).
 
-**Status: release 1.0 signed off; release 1.1 not signed off yet.**
+**Status: release 1.0 and release 1.1 signed off.**
 
-- Release 1.0 (tag `v1.0`) stays buildable from its own files. Run r13
-  rebuilt it with `make views THREADS=12` in a fresh clone with an empty
-  build folder, and every sign-off figure equals r12's. Its release run,
-  `signoff run signoff/penpont_mkr.toml --release` from the project's
-  checkout, ended `SIGNOFF PASS` with 29 checks passed (runs/README.rst, r13
-  and r13 release).
-- Release 1.1's specification, interface manual, reference model, patch set,
-  bench runs and ECO stage are in place, and its bench, coverage and mutants
-  pass at the bars of release 1.0 (e01). The first ECO run, e01, ended
-  `SIGNOFF FAIL` (24 passed; equiv, rtl, frozen, routing and drc failed), and
-  the stage was changed for each cause. The second, e02, in the clean
-  checkout's `make signoff` at commit `609931b`, was stopped in the second
-  routing pass, whose router markers did not converge in the packed area of
-  the copied read data cones (runs/README.rst, e02). A third run, e03, with
-  one free site on either side of each new cell, showed the same pattern in
-  its first passes and was stopped at the end of the session. `make signoff`
-  has therefore not ended for both releases, no release run of 1.1 was made,
-  and `v1.1` is not tagged.
+- Release 1.0 (tag `v1.0`) stays buildable from its own files. `make
+  signoff THREADS=12` in a fresh clone with an empty build folder rebuilt it
+  (run r14) with a final database equal to r13's byte for byte, so every
+  figure is r12's, and its sign-off ended `SIGNOFF PASS` with 29 checks
+  passed and every own script passing. Its release run, `signoff run
+  signoff/penpont_mkr.toml --release` from the project's checkout where the
+  lock is compared, ended `SIGNOFF PASS` with 29 passed (r14 release).
+- Release 1.1 (tag `v1.1`) is release 1.0 with the RF trigger's edge mode,
+  made as a functional ECO on release 1.0's routed database. The same
+  `make signoff` run built it (run e05, equal byte for byte to the working
+  build's run e04) and its sign-off ended `SIGNOFF PASS` with 29 checks
+  passed, with every own script passing (20 passed, 0 failed in all, both
+  releases). Its release run ended
+  `SIGNOFF PASS` with 30 checks passed (e05 release), frozen, goals and the
+  record among them (runs/README.rst, e04, r14 and e05).
+- The flow, RTL, patches and constraints of both releases are those of
+  commit `0fc9dc3`, which r14 and e05 ran; later commits change records and
+  documents only. The fresh clone was made at `d5eadd5` and fast-forwarded
+  to `0fc9dc3` during release 1.0's route stage; the commit between changes
+  no stage input, only the pending list, the record and a picture, which
+  the sign-offs then read (runs/README.rst, r14 and e05).
 
 ## Release 1.1
 
@@ -67,10 +72,11 @@ for a change asked for as one:
   rebuilds from the frozen files: the new registers and their input cones
   copied from the patched netlist, placed in free sites beside their loads
   with every release 1.0 cell locked, each register on the clock leaf of its
-  release 1.0 neighbour; the changed nets routed and spliced back; a timing
-  read of every path; then release 1.0's final and views stages into
-  `build/penpont_mkr_edge` (database, DEF, netlist, SPEF, GDS, LEF, Liberty
-  SS and FF). doc/eco.rst gives the method.
+  release 1.0 neighbour; the changed nets routed by the detailed router on
+  the change's database, where every other net keeps its release 1.0
+  wiring; a timing read of every path; then release 1.0's final and views
+  stages into `build/penpont_mkr_edge` (database, DEF, netlist, SPEF, GDS,
+  LEF, Liberty SS and FF). doc/eco.rst gives the method.
 - `signoff/penpont_mkr_edge.toml` includes the same locked limits, with a
   `[frozen]` table from release 1.0's final database that keeps ports,
   pins, pin order, outline and placement, and goals of no cell moved or
@@ -84,32 +90,46 @@ for a change asked for as one:
   manufacturing test from scan and patterns for release 1.1 must treat the
   new registers as unknown sources.
 
-The ECO's figures, from the two ECO runs (runs/README.rst, e01 and e02;
-timing before is release 1.0's r13 sign-off, which equals r12):
+Release 1.1's targets and results. Timing before is release 1.0's r13
+sign-off, which equals r12; e04 is the ECO run in the working build
+(commit `d5eadd5`, sign-off with the pending rows that `0fc9dc3` removed)
+and e05 the same stage in the fresh clone of `make signoff` (runs/README.rst):
 
-| item | e01 (commit `299db68`) | e02 (commit `609931b`) |
+| item | limit or bound | result (e04; e05 gave the same) |
 |---|---|---|
-| logic cells added | 509: 22 registers, 465 copied cone cells, 22 flag and read-back gates | 837: 22 registers, 808 copied cone cells (five read data bits remade), 7 flag gates |
-| fill and decap cells | 779 gave way, 613 new | 1,222 gave way |
-| cells moved, removed, resized | 0 (goals pass) | 0 by construction, not yet judged |
-| connections changed on release 1.0 cells | 10 D pins (`scripts/netlist_diff.py`) | 5 flag and 5 read data D pins |
-| nets added | 509 | not yet read |
-| nets routed again | 1,611: 744 changed (235 of them routed before), 867 held nets whose M1-M3 wiring crossed a new cell | 2,414 after pass 1 (1,169 changed, 1,245 crossing), more in pass 2; stopped unconverged |
-| setup slack, worst | +18.5 ps before, +19.7 ps after (func, SS) | not run |
-| hold slack, worst | +6.4 ps before, +4.8 ps after (FF, `open_tag[8]` to `open_tag[13]`) | not run |
-| sign-off | `SIGNOFF FAIL`, 24 passed; equiv, rtl, frozen, routing, drc failed | not run |
-| bench on the patched RTL | 19 of 19 items (12 runs, `edge` among them, and the same runs with probes), frame period 256, trigger latency 295 | same RTL and bench |
-| bench on the synthesized and final netlists (gatesim) | 24 of 24 | not run |
-| coverage, design's bench | 99.6% lines, 99.4% branches (bar 90%) | same RTL and bench |
-| mutants, design's bench | 90% of 30 (bar 85%), 95% of 20 in control (bar 70%) | same RTL and bench |
-| frame period, trigger latency, power (sign-off) | 256 cycles, 295 cycles, 61.9 mW | not run |
-| own scripts | all 8 of release 1.1 pass on e01's database | not run |
-| clock report | clk_rf 8,772 sinks (17 new), pclk 338 (5 new); skew 51.3, 41.1, 36.0 ps at SS, TT, FF; gates and latest leaf as r12 within 0.6 ps | not run |
+| logic cells added | at most 2,511 (goals) | 837: 22 registers, 808 cells copied from the patched netlist (the new registers' cones and the cones of the five remade read data bits), 7 flag gates |
+| cells moved, removed, new master | 0 (goals) | 0, 0, 0 |
+| fill and decap cells | | 1,248 gave way, 1,715 new |
+| connections changed on release 1.0 cells | | 10 D pins: `res_flags[4:0]`, `apb_prdata[9:5]` (`scripts/netlist_diff.py`) |
+| nets added | | 837, all routed |
+| nets with new wiring (rerouted) | | 1,357: 837 new, 332 release 1.0 nets whose pins changed, 188 release 1.0 nets that the router routed again near the new cells (`scripts/route_diff.py`) |
+| release 1.0 nets with unchanged wiring | | 67,646 of 68,166 |
+| setup slack, worst | no violation | +18.5 ps before, +19.5 ps after (func, SS) |
+| hold slack, worst | no violation | +6.4 ps before, +6.1 ps after (FF) |
+| routing, DRC | pass | 0 router markers, 0 rule violations; DRC 0 judged markers in the default draw and in `--seed 2` and `--seed 3` (17,475, 17,658 and 17,905 stock markers) |
+| sign-off | `SIGNOFF PASS` | e05: `SIGNOFF PASS`, 29 passed; its release run `SIGNOFF PASS`, 30 passed. e04: every group passed but its two pending rows of e01, under which nothing failed any more; the rows were then removed |
+| bench on the patched RTL | all pass | 19 of 19 items (12 runs, `edge` among them, and the same runs with probes); frame period 256, trigger latency 295 |
+| bench on the synthesized and final netlists (gatesim) | all pass | 24 of 24 |
+| coverage, design's bench | 90% | 99.6% lines, 99.4% branches |
+| mutants, design's bench | 85% of all, 70% of control | 90% of 30, 95% of 20 (100% with the probes) |
+| power, workload average (sign-off) | reported | 61.9 mW |
+| clk_rf insertion at gates root, A, F, T | 120 ps | 31.5, 85.3, 93.7, 98.3 ps at SS |
+| clk_rf insertion at the latest leaf | 350 ps | 304.3 ps at SS |
+| skew per domain | 80 ps | rf 51.5 at SS, 41.3 at TT, 35.6 at FF; acq 17.0, dig 10.1, mem 61.2, pclk 8.3 at SS |
+| clock sinks | | clk_rf 8,772 (17 new), pclk 338 (5 new) |
+| SLVT share | 35% | 1.5% of 68,328 cells |
+| idle to full standard-cell power | 15% | 4.42% (1.576 against 35.678 mW, TT) |
+| scan shift, every chain | no mismatch | 8 of 8 chains |
+| four-state reset simulation | pass | 28 passed |
 
-e01's clock report and worst paths are
-[runs/e01_clock_report.txt](runs/e01_clock_report.txt) and
-[runs/e01_worst_paths.txt](runs/e01_worst_paths.txt), its netlist diff
-[runs/e01_netlist_diff.txt](runs/e01_netlist_diff.txt).
+e04's clock report and worst paths are
+[runs/e04_clock_report.txt](runs/e04_clock_report.txt) and
+[runs/e04_worst_paths.txt](runs/e04_worst_paths.txt), its netlist and
+wiring diffs [runs/e04_netlist_diff.txt](runs/e04_netlist_diff.txt) and
+[runs/e04_route_diff.txt](runs/e04_route_diff.txt). The first ECO run,
+e01, ended `SIGNOFF FAIL` on equiv, rtl, frozen, routing and drc; e02 and
+e03 were stopped with their routing passes unconverged; runs/README.rst
+records what each showed and what changed.
 
 ## Release 1.0 targets and results
 
@@ -159,8 +179,9 @@ routed netlist and SPEF (doc/integration.rst, section Power):
 | release 1.0, full load, sustained | 35.643 mW | 33.455 mW | 69.098 mW | r12 power ratio |
 | release 1.0, standby (RF_ON at 0) | 1.573 mW | 1.418 mW | 2.991 mW | r12 power ratio |
 | release 1.0, whole workload run, average | 14.7 mW | 47.2 mW | 61.9 mW | r12 sign-off (`power_mw`) |
-| release 1.1 (e01, not signed off), full load, sustained | 35.675 mW | 33.455 mW | 69.130 mW | e01 power ratio |
-| release 1.1 (e01), standby | 1.575 mW | 1.418 mW | 2.993 mW | e01 power ratio |
+| release 1.1, full load, sustained | 35.678 mW | 33.455 mW | 69.134 mW | e04 power ratio |
+| release 1.1, standby | 1.576 mW | 1.418 mW | 2.994 mW | e04 power ratio |
+| release 1.1, whole workload run, average | | | 61.9 mW | e04 sign-off (`power_mw` 61.914) |
 
 The sign-off's 61.9 mW is lower than the sustained 69.1 mW because its power
 check averages over the whole workload run, of which frames stream for only
@@ -198,8 +219,8 @@ macros) is:
   `record_busy` change relies on, rests on reading the RTL and on the bench;
   no assertion checks it.
 - The DRC deck checks 52 of the die's 260 windows in each draw. Three draws
-  on r10's routing with the new GDS found no judged marker; r12 was checked
-  in its default draw only.
+  each (default, `--seed 2`, `--seed 3`) on r10's, r12's and e04's GDS
+  found no judged marker; windows that no draw picked were not checked.
 - The memories' timing views are typical only, so slack through a macro,
   the macro power, the IR drop and the block's Liberty views are estimates.
   The GDS holds the memories as empty cells.
@@ -219,15 +240,12 @@ macros) is:
   figures, because a release run cannot write the record. `runs/signoff.csv`
   now holds release 1.0's rows from a full `--record` run on r12's database,
   which r13 and r13's release run matched, and release 1.1's rows from the
-  ECO's sign-off in the clean checkout run.
+  full `--record` run of e04, which the clean checkout's run e05 wrote
+  again with the same figures, and against which release 1.1's release run
+  compared.
 
 Release 1.1 adds these:
 
-- Release 1.1 is not signed off: the ECO's routing does not converge yet
-  (runs e02 and e03), and `signoff/pending` lists the ECO's routing and drc
-  checks for it. No clean checkout run of both releases has ended, no
-  release run of 1.1 was made, no DRC seed draw was run on a 1.1 GDS, and
-  `v1.1` is not tagged.
 - The ECO stage has no timing repair step. No cell of release 1.0 may be
   moved or resized, and the ECO's runs had no negative slack after routing,
   so the stage only reads every path and stops on a negative slack; a
@@ -237,10 +255,17 @@ Release 1.1 adds these:
 - The five remade read data bits leave their release 1.0 input cones in
   place, driving nothing, because the ECO removes no cell; they cost area
   and leakage only.
-- Nets besides the changed ones were routed again: those whose M1 to M3
-  wiring crossed a new cell, and those in or beside the router's markers
-  (counts in the release 1.1 table). Their new wiring is checked by the
-  sign-off like every net, but their delays differ from release 1.0's.
+- The router routed 188 release 1.0 nets again besides the ones that the
+  change touched, to make room near the new cells (e04). Their new wiring
+  is checked by the sign-off like every net, but their delays differ from
+  release 1.0's, so release 1.1's timing views and SPEF replace release
+  1.0's everywhere.
+- The ECO's routing runs the global router again for every net, to give the
+  detailed router its guides; only the detailed wiring that changed counts
+  as rerouted (`scripts/route_diff.py`). The router's own choice of which
+  release 1.0 nets to rip up is not bounded by the stage; the stage bounds
+  only the result (no marker left, every changed net routed), and the
+  count is recorded each run.
 - The FFT's fourth and fifth delay lines are listed under `[[retimed]]` in
   release 1.1's configuration, because its rtl check left them unpaired on
   the first ECO run although their cells are release 1.0's (runs/README.rst,
@@ -277,6 +302,14 @@ Pins, supplies, clocks, budgets, resets and scan are described in
 The chip team's reference for pins, supplies, clocks, budgets, resets, scan,
 power and macros is [doc/integration.rst](doc/integration.rst).
 
+Release 1.1 hands over the same items from `build/penpont_mkr_edge/`
+(`6_final.gds`, `6_final.v`, `6_final.spef`, `penpont_mkr.lef`,
+`penpont_mkr_ss.lib`, `penpont_mkr_ff.lib`), built by `make edge`, with the
+same SDC files, pins and outline; its clock report and worst paths are
+`runs/e04_clock_report.txt` and `runs/e04_worst_paths.txt`, and its power in
+the section Power above. e04's LEF is the same file as r13's, byte for
+byte (`diff`), since the change keeps ports, pins and outline.
+
 ## Release 1.0
 
 Release 1.0 of `penpont_mkr` is the commit tagged `v1.0`. Its design, flow
@@ -287,6 +320,8 @@ every view; the later commits add records, documents and pictures only.
 |---|---|
 | `make signoff` from a clean checkout (run r12) | `SIGNOFF PASS`, 28 passed; own scripts 11 passed, 0 failed |
 | `signoff run ... --release` on r12's database | `SIGNOFF PASS`, 29 passed |
+| `make signoff` from a fresh clone with release 1.1 (run r14, commit `0fc9dc3`) | final database equal to r13's byte for byte; `SIGNOFF PASS`, 29 passed; own scripts pass |
+| `signoff run ... --release` on r14's database | `SIGNOFF PASS`, 29 passed |
 | closed | every target of the specification's limits, the clk_rf targets of the clock report, DRC with the memories as black boxes, the four surviving mutants (by the probes), scan stitching without synchronizers |
 | open | the items of the section above |
 
@@ -333,9 +368,10 @@ share, and ends with a line `N passed, M failed`.
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun only when its inputs change |
 | `make cts`, `make route`, `make eco`, `make final`, `make views` | clock tree with clock repair, routing, threshold-flavour ECO on the routed database (no rerouting), final database with netlist, SPEF and GDS, LEF and Liberty views |
 | `make signoff` | rebuilds release 1.0 and the release 1.1 ECO from a clean checkout, then runs both sign-offs (release 1.1's with `--record`) and the project's own scripts on both (`scripts/signoff.sh`) |
-| `make edge-src`, `make edge-synth`, `make edge-change`, `make edge-route`, `make edge` | release 1.1: patched copy of the sources, its synthesis, the ECO change on release 1.0's final database, the ECO routing passes, and the timing read, final database and views in `build/penpont_mkr_edge` |
+| `make edge-src`, `make edge-synth`, `make edge-change`, `make edge-route`, `make edge` | release 1.1: patched copy of the sources, its synthesis, the ECO change on release 1.0's final database, the ECO routing with the count of nets whose wiring changed, and the timing read, final database and views in `build/penpont_mkr_edge` |
 | `signoff run signoff/penpont_mkr_edge.toml` | the full sign-off of release 1.1 |
 | `python3 scripts/eco_picture.py DEF CELLS NETS[,NETS] PNG` | picture of an ECO's added cells and rerouted wiring |
+| `BEFORE=A.odb AFTER=B.odb openroad -python -exit scripts/route_diff.py` | signal nets whose wiring is the same, changed or new between two routed databases (`LIST=` writes the changed and new ones) |
 | `python3 scripts/netlist_diff.py BEFORE.v AFTER.v` | instances and nets added and removed, and connections changed, between two netlists |
 | `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` | worst setup and hold path of each mode and corner from a sign-off run's timing reports |
 | `bash scripts/power_ratio.sh NETLIST SPEF` | idle-to-full standard-cell power ratio from the bench's idle and workload runs on a netlist |
