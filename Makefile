@@ -33,6 +33,9 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(T
 stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
+# a recipe that fails leaves no target behind that a later make would take as built
+.DELETE_ON_ERROR:
+
 .PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src edge edge-synth edge-change edge-route FORCE
 all: views
 
@@ -131,7 +134,7 @@ $(EDGE)/6_final.hash: $(EDGE)/5_eco.odb $(EDGE)/7_check.log
 $(EDGE)/6_views.hash: $(EDGE)/6_final.odb
 $(EDGE)/1_synth.hash: $(EDGE)/src/applied
 
-edge: $(EDGE)/7_check.log $(EDGE)/$(DESIGN).lef $(EDGE)/$(DESIGN)_ss.lib $(EDGE)/$(DESIGN)_ff.lib
+edge: $(EDGE)/7_check.log $(EDGE)/7_route_diff.txt $(EDGE)/$(DESIGN).lef $(EDGE)/$(DESIGN)_ss.lib $(EDGE)/$(DESIGN)_ff.lib
 edge-synth: $(EDGE)/1_synth.v
 edge-change: $(EDGE)/7_change.odb
 edge-route: $(EDGE)/5_eco.odb
@@ -146,8 +149,11 @@ $(EDGE)/7_change.odb: $(EDGE)/7_change.hash
 # the nets whose wiring changed against release 1.0 are then counted.
 $(EDGE)/5_eco.odb: $(EDGE)/7_route.hash
 	$(call timed,edge route,BUILD=$(EDGE) $(OPENROAD) flow/lib/change_route.tcl > $(EDGE)/7_route.log 2>&1,$(EDGE))
-	BEFORE=$(BUILD)/6_final.odb AFTER=$@ LIST=$(EDGE)/7_route_nets.txt openroad -python -exit scripts/route_diff.py \
-	  > $(EDGE)/7_route_diff.txt 2>&1 || { cat $(EDGE)/7_route_diff.txt; exit 1; }
+
+$(EDGE)/7_route_diff.txt: $(EDGE)/5_eco.odb $(BUILD)/6_final.odb scripts/route_diff.py
+	BEFORE=$(BUILD)/6_final.odb AFTER=$(EDGE)/5_eco.odb LIST=$(EDGE)/7_route_nets.txt \
+	  openroad -python -exit scripts/route_diff.py > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # timing of every path after the change, with extracted parasitics; stops on a negative slack
 $(EDGE)/7_check.log: $(EDGE)/5_eco.odb flow/lib/change_check.tcl

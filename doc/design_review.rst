@@ -484,3 +484,76 @@ patched bench (``eco/trig_edge/bench.patch``).
      - minor
      - The method says that every metal and via mask may change.
      - ``doc/eco.rst``
+
+Release 1.1 routing review
+--------------------------
+
+The routing step of the ECO stage was replaced after run e03 (``doc/eco.rst``,
+ECO stage, step 5). The new step, its scripts and the records of runs e04
+and e05 were given to one reviewer who had no part in them, with the
+requirements and the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-7
+     - The detailed router rerouted 188 release 1.0 nets that the change did
+       not touch, 16 clock nets among them (``clk_rf_a``, ``clk_rf_f``,
+       ``clk_rf_t`` and the roots of clk_acq, clk_dig and clk_mem), so the
+       ECO does not route only the nets that it touches.
+     - moderate
+     - None in the stage: a net held as ordinary wiring cannot be kept out
+       of the router's repair, and holding it as special wiring loses the
+       spacing rules (e01 to e03). The nets are listed and counted each run
+       and the open item is in the README.
+     - ``runs/e04_route_other_nets.txt``; clock report at SS, TT and FF;
+       timing groups of the ECO's sign-off
+   * - ER-8
+     - The stage read the router's marker report without removing an older
+       one first, so a report left by an earlier clean run could stand for
+       a run that wrote none.
+     - minor
+     - The report is deleted before routing and required after it.
+     - the stage's checks, seen to fail with a stubbed router (run e04's
+       record)
+   * - ER-9
+     - The guides of every net with one pin were cleared, although only the
+       five old read data inputs needed it, and the record explained five of
+       the seven nets counted.
+     - minor
+     - Only changed nets are cleared; the record names the other two
+       (``apb_paddr[1:0]``, unread inputs without guides).
+     - ``7_route.log`` of the route stage
+   * - ER-10
+     - The wiring diff ran inside the route recipe after the database was
+       written, so a failing diff left ``5_eco.odb`` for the next make to
+       take as built, and a change of ``scripts/route_diff.py`` did not run
+       it again.
+     - minor
+     - The diff has its own target with the script and both databases as
+       prerequisites, and the Makefile deletes the target of a failing
+       recipe.
+     - ``make edge``
+   * - ER-11
+     - The count of nets with new wiring (1,357) included the five old read
+       data inputs, which lost their wiring, and the method described the
+       router's iterations beyond what its log shows.
+     - minor
+     - The records say 1,357 nets whose wiring changed, five of them now
+       without wiring, and the method says only what the log and the wiring
+       diff show.
+     - ``runs/README.rst``, e04
+   * - ER-12
+     - The ECO stage has no timing repair step, and the flow's own hold read
+       on e04 was +0.875 ps.
+     - minor
+     - None: e04 had no negative slack in the flow's read or at sign-off
+       (+6.1 ps hold), and no release 1.0 cell may change. Listed in the
+       README.
+     - ``flow/lib/change_check.tcl``; timing groups of the ECO's sign-off

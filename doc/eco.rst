@@ -99,15 +99,18 @@ database.
 5. The nets whose pins changed are routed on the change's database, where
    every other net keeps its release 1.0 wiring as ordinary routed wiring
    (``flow/lib/change_route.tcl``). The global router gives every net its
-   guides again, and the detailed router, with the release 1.0 layer ranges
-   (signals M2 to M7, clocks M4 to M7) and iteration bound (64), reads the
-   existing wiring as routed: its first iteration routes only the nets
-   without wiring, and each later iteration rips up and routes again only
-   the nets in one of its markers, a release 1.0 net beside a new cell among
-   them. Since the held wiring is ordinary wiring, the router keeps every
-   rule against it, corner spacing and end-of-line keep-out included. The
-   stage stops if a marker is left or a changed net has no wiring. The
-   old inputs of the remade read data registers keep their driver alone and
+   guides again (without release 1.0's layer adjustment), and the detailed
+   router, with the release 1.0 layer ranges (signals M2 to M7, clocks M4
+   to M7) and iteration bound (64), reads the existing wiring as routed and
+   routes the nets without wiring. Since the held wiring is ordinary wiring,
+   the router keeps every rule against it, corner spacing and end-of-line
+   keep-out included, and to clear its markers it may also rip up and
+   route again a release 1.0 net that the change did not touch: 188 such
+   nets on e04, 16 of them clock nets. The stage cannot keep a given net
+   out of that, so the ECO does not route only the nets that it touches.
+   The stage stops if the router leaves a marker, writes no marker report,
+   or leaves a changed net with two pins or more without wiring. The old
+   inputs of the remade read data registers keep their driver alone and
    are left unrouted; their release 1.0 guides are cleared, since the router
    stops on a pin that no guide visits. ``scripts/route_diff.py`` then
    compares every signal net's wiring, shape for shape, with release 1.0's

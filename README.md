@@ -23,7 +23,7 @@ the change is a patch set in `eco/trig_edge/` that make applies to a copy
 
 Release 1.1's layout (run e04): release 1.0's cells grey, memories dark
 grey, the 837 logic cells that the ECO added red (drawn 0.4 um larger so
-that they show) and the wiring of the 1,357 nets with new wiring light blue
+that they show) and the wiring of the 1,357 nets whose wiring changed light blue
 (`scripts/eco_picture.py` on e04's final DEF, with the cell list of the
 change and the net list of `scripts/route_diff.py`). The long vertical wires
 run to the APB pins on the south edge: the address and select nets, whose
@@ -74,7 +74,7 @@ for a change asked for as one:
   with every release 1.0 cell locked, each register on the clock leaf of its
   release 1.0 neighbour; the changed nets routed by the detailed router on
   the change's database, where every other net keeps its release 1.0
-  wiring; a timing read of every path; then release 1.0's final and views
+  wiring unless the router reroutes it (188 nets on e04); a timing read of every path; then release 1.0's final and views
   stages into `build/penpont_mkr_edge` (database, DEF, netlist, SPEF, GDS,
   LEF, Liberty SS and FF). doc/eco.rst gives the method.
 - `signoff/penpont_mkr_edge.toml` includes the same locked limits, with a
@@ -102,7 +102,7 @@ and e05 the same stage in the fresh clone of `make signoff` (runs/README.rst):
 | fill and decap cells | | 1,248 gave way, 1,715 new |
 | connections changed on release 1.0 cells | | 10 D pins: `res_flags[4:0]`, `apb_prdata[9:5]` (`scripts/netlist_diff.py`) |
 | nets added | | 837, all routed |
-| nets with new wiring (rerouted) | | 1,357: 837 new, 332 release 1.0 nets whose pins changed, 188 release 1.0 nets that the router routed again near the new cells (`scripts/route_diff.py`) |
+| nets rerouted | | 1,357 nets whose wiring changed: 837 new; 332 release 1.0 nets whose pins changed, 5 of which (the old read data inputs, driver alone) lost their wiring; and 188 release 1.0 nets that the change did not touch but the router rerouted, 16 of them clock nets (`scripts/route_diff.py`, `runs/e04_route_other_nets.txt`) |
 | release 1.0 nets with unchanged wiring | | 67,646 of 68,166 |
 | setup slack, worst | no violation | +18.5 ps before, +19.5 ps after (func, SS) |
 | hold slack, worst | no violation | +6.4 ps before, +6.1 ps after (FF) |
@@ -246,26 +246,41 @@ macros) is:
 
 Release 1.1 adds these:
 
-- The ECO stage has no timing repair step. No cell of release 1.0 may be
-  moved or resized, and the ECO's runs had no negative slack after routing,
-  so the stage only reads every path and stops on a negative slack; a
-  repair would have to size or add the ECO's own cells.
+- The ECO is meant to repair timing and hold locally, and its stage has no
+  repair step. No cell of release 1.0 may be
+  moved or resized, and the ECO's runs had no negative slack after routing
+  (e04: +19.5 ps setup and +6.1 ps hold at sign-off, +0.875 ps hold in the
+  flow's own read), so the stage only reads every path and stops on a
+  negative slack; a repair would have to size or add the ECO's own cells.
 - The 22 new registers are not scan cells, so the new logic has no scan
   test, and capture patterns must treat them as unknown sources.
 - The five remade read data bits leave their release 1.0 input cones in
   place, driving nothing, because the ECO removes no cell; they cost area
   and leakage only.
-- The router routed 188 release 1.0 nets again besides the ones that the
-  change touched, to make room near the new cells (e04). Their new wiring
-  is checked by the sign-off like every net, but their delays differ from
-  release 1.0's, so release 1.1's timing views and SPEF replace release
-  1.0's everywhere.
-- The ECO's routing runs the global router again for every net, to give the
-  detailed router its guides; only the detailed wiring that changed counts
-  as rerouted (`scripts/route_diff.py`). The router's own choice of which
-  release 1.0 nets to rip up is not bounded by the stage; the stage bounds
-  only the result (no marker left, every changed net routed), and the
-  count is recorded each run.
+- The ECO is meant to route only the nets that it touches, and does not:
+  the detailed router also rerouted 188 release 1.0 nets that the
+  change did not touch (e04, `runs/e04_route_other_nets.txt`), 16 of them
+  clock nets, among them the clk_rf branch nets `clk_rf_a`, `clk_rf_f` and
+  `clk_rf_t` and the roots of clk_acq, clk_dig and clk_mem. The stage does
+  not stop the router from ripping up a release 1.0 net, and its log does
+  not say which marker moved each net. Their new wiring is checked by the
+  sign-off like every net and the clock report still passes at every
+  corner (clk_rf skew 51.5 ps at SS against 51.3 ps in r12), but their
+  delays differ from release 1.0's, so release 1.1's timing views and SPEF
+  replace release 1.0's everywhere. The earlier method, which held every
+  other net as special wiring, rerouted more (e01: 867 held nets) and did
+  not keep the spacing rules against them.
+- The ECO's routing runs the global router again for every net, without
+  release 1.0's layer adjustment of 0.25, to give the detailed router its
+  guides; only detailed wiring that changed counts as rerouted.
+  `scripts/route_diff.py` compares signal nets only (supply and special
+  wiring are not compared, and the ECO changes no power grid) and reports
+  counts without a limit that fails. The stage's own wiring check sees only
+  that each changed net has wiring; opens within a net are left to the
+  sign-off's routing check (0 of 69,003 nets open in e04 and e05).
+- The ECO's routed database repeated byte for byte in e04 and e05 at 12
+  threads and in the 8-thread trial on the same change database; other
+  thread counts were not tried.
 - The FFT's fourth and fifth delay lines are listed under `[[retimed]]` in
   release 1.1's configuration, because its rtl check left them unpaired on
   the first ECO run although their cells are release 1.0's (runs/README.rst,
