@@ -50,12 +50,18 @@ routing usage of r12 in
   releases). Its release run ended
   `SIGNOFF PASS` with 30 checks passed (e05 release), frozen, goals and the
   record among them (runs/README.rst, e04, r14 and e05).
-- The flow, RTL, patches and constraints of both releases are those of
-  commit `0fc9dc3`, which r14 and e05 ran; later commits change records and
-  documents only. The fresh clone was made at `d5eadd5` and fast-forwarded
-  to `0fc9dc3` during release 1.0's route stage; the commit between changes
-  no stage input, only the pending list, the record and a picture, which
-  the sign-offs then read (runs/README.rst, r14 and e05).
+- r14 and e05 ran commit `0fc9dc3`. The fresh clone was made at `d5eadd5`
+  and fast-forwarded to `0fc9dc3` during release 1.0's route stage; the
+  commit between changes no stage input, only the pending list, the record
+  and a picture, which the sign-offs then read. Commit `f545b06`, after a
+  review of the ECO's routing step, tightened that step's own checks and
+  the Makefile. Its route stage, run again in the working build (run e06),
+  gave the same wiring, guides and placement as e05 and the same netlist,
+  DEF, SPEF and views, and e06's sign-off ended `SIGNOFF PASS` with 30
+  passed. Release 1.0's stage scripts, constraints and RTL are unchanged
+  since `v1.0`, and so are the Makefile's release 1.0 rules, apart from
+  deleting the target of a failing recipe. Later commits change records and
+  documents only (runs/README.rst, r14-e05 and e06).
 
 ## Release 1.1
 
