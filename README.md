@@ -113,7 +113,7 @@ and e05 the same stage in the fresh clone of `make signoff` (runs/README.rst):
 | setup slack, worst | no violation | +18.5 ps before, +19.5 ps after (func, SS) |
 | hold slack, worst | no violation | +6.4 ps before, +6.1 ps after (FF) |
 | routing, DRC | pass | 0 router markers, 0 rule violations; DRC 0 judged markers in the default draw and in `--seed 2` and `--seed 3` (17,475, 17,658 and 17,905 stock markers) |
-| sign-off | `SIGNOFF PASS` | e05: `SIGNOFF PASS`, 29 passed; its release run `SIGNOFF PASS`, 30 passed. e04: every group passed but its two pending rows of e01, under which nothing failed any more; the rows were then removed |
+| sign-off | `SIGNOFF PASS` | e05: `SIGNOFF PASS`, 29 passed; its release run `SIGNOFF PASS`, 30 passed. e06 (route stage of `f545b06`): `SIGNOFF PASS`, 30 passed. e04: every group passed but its two pending rows of e01, under which nothing failed any more; the rows were then removed |
 | bench on the patched RTL | all pass | 19 of 19 items (12 runs, `edge` among them, and the same runs with probes); frame period 256, trigger latency 295 |
 | bench on the synthesized and final netlists (gatesim) | all pass | 24 of 24 |
 | coverage, design's bench | 90% | 99.6% lines, 99.4% branches |
