@@ -6,25 +6,35 @@ BUILD ?= build/$(DESIGN)
 THREADS ?= 8
 export DESIGN BUILD THREADS
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+BLOCK := flow/$(DESIGN)
+# a block folder with a design description of its own (the 1200 grade) builds release 1.1's patched sources
+DESIGN_JSON := $(firstword $(wildcard $(BLOCK)/design.json) design.json)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*.sv)
 endif
 export RTL_FILES
 
-BLOCK := flow/$(DESIGN)
+TOP := penpont_mkr
+EDGE := build/penpont_mkr_edge
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 LOAD := flow/lib/load.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
 
 SYNTH_INPUTS := $(RTL_FILES) $(wildcard models/macros/*.sv) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LOAD) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
-  $(BLOCK)/floorplan.tcl $(BLOCK)/clock.tcl
+  $(BLOCK)/floorplan.tcl $(BLOCK)/clock.tcl $(SHARED_BLOCK)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(LOAD) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
-CTS_INPUTS := $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/lib/cts.tcl $(BLOCK)/clock.tcl $(BLOCK)/clock_repair.tcl
+CTS_INPUTS := $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/lib/cts.tcl $(BLOCK)/clock.tcl $(BLOCK)/clock_repair.tcl $(SHARED_BLOCK)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/lib/route.tcl
 ECO_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl
 FINAL_INPUTS := $(BUILD)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
+
+# the 1200 grade's block files start from release 1.0's
+ifneq ($(DESIGN),penpont_mkr)
+SHARED_BLOCK := flow/penpont_mkr/floorplan.tcl flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl
+$(BUILD)/1_synth.hash: $(EDGE)/src/applied
+endif
 
 OPENROAD := openroad -no_init -exit
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(or $(3),$(BUILD))/stage_times.txt
@@ -48,9 +58,13 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
-signoff: views edge
+signoff: views edge grade
 	bash scripts/signoff.sh
-views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
+# The 1200 grade in a make of its own; BUILD and RTL_FILES of this one are exported and would win over its defaults.
+.PHONY: grade
+grade: edge-src
+	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_1200 views
+views: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib
 
 HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 5_eco.hash 6_final.hash 6_views.hash)
 $(HASHES): $(BUILD)/%.hash: FORCE
@@ -85,7 +99,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.hash
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(call timed,final,$(OPENROAD) flow/lib/final.tcl > $(BUILD)/6_final.log 2>&1)
 
-$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib &: $(BUILD)/6_views.hash
+$(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib &: $(BUILD)/6_views.hash
 	$(call timed,views,for view in lef ss ff; do VIEW=$$view $(OPENROAD) flow/lib/views.tcl > $(BUILD)/6_views_$$view.log 2>&1; done)
 
 # timing of a stored stage in one mode; an SDC name that matches nothing fails it
@@ -99,7 +113,6 @@ check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # release 1.1: the trigger edge ECO on release 1.0's final database
-EDGE := build/$(DESIGN)_edge
 EDGE_PATCHES := rtl model bench cases
 EDGE_SOURCES := $(sort $(wildcard rtl/* tb/*.sv tests/*.py tests/cases/*/* model/*.py models/macros/*)) design.json \
   $(addprefix eco/trig_edge/,$(addsuffix .patch,$(EDGE_PATCHES)))

@@ -1,6 +1,6 @@
 source flow/lib/load.tcl
 load_stage $out/3_place.odb
-source flow/$design/clock.tcl
+source flow/$::env(DESIGN)/clock.tcl
 set block [ord::get_db_block]
 
 # macro clock pins join the register tree after it is built, so the builder does not give them a tree of their own
@@ -27,6 +27,12 @@ foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 [[net_driver $ungated_net] getInst] setPlacementStatus FIRM
+if {[info exists rf_trunk_ndr]} {
+  create_ndr -name rf_trunk {*}$rf_trunk_ndr
+  foreach net $trunk_nets {
+    assign_ndr -ndr rf_trunk -net [$net getName]
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_rf_trunk
@@ -96,7 +102,7 @@ read_constraints flow
 estimate_parasitics -placement
 
 # leaf slew, the clk_rf leaves to one window, slew again after the delay chains, then the port registers
-source flow/$design/clock_repair.tcl
+source flow/$::env(DESIGN)/clock_repair.tcl
 repair_clock_slew
 estimate_parasitics -placement
 balance_rf_leaves

@@ -49,7 +49,7 @@ source $platform/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
-source flow/$design/floorplan.tcl
+source flow/$::env(DESIGN)/floorplan.tcl
 
 # keep-outs and taps
 foreach inst [$block getInsts] {
@@ -70,7 +70,7 @@ source flow/lib/scan.tcl
 swap_scan_flops
 
 # planned clock gates
-source flow/$design/clock.tcl
+source flow/$::env(DESIGN)/clock.tcl
 place_rf_gates
 
 write_db $out/2_floorplan.odb

@@ -15,6 +15,11 @@ set dont_use {}
 foreach pattern $dont_use_cells {
   lappend dont_use -dont_use $pattern
 }
+if {[info exists synth_dont_use_cells]} {
+  foreach pattern $synth_dont_use_cells {
+    lappend dont_use -dont_use $pattern
+  }
+}
 
 # read
 set blackboxes {}
