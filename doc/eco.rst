@@ -98,16 +98,21 @@ database.
    moved, resized or removed.
 5. The nets whose pins changed are routed on the change's database, where
    every other net keeps its release 1.0 wiring as ordinary routed wiring
-   (``flow/lib/change_route.tcl``). The global router gives every net its
-   guides again (without release 1.0's layer adjustment), and the detailed
-   router, with the release 1.0 layer ranges (signals M2 to M7, clocks M4
-   to M7) and iteration bound (64), reads the existing wiring as routed and
-   routes the nets without wiring. Since the held wiring is ordinary wiring,
-   the router keeps every rule against it, corner spacing and end-of-line
-   keep-out included, and to clear its markers it may also rip up and
-   route again a release 1.0 net that the change did not touch: 188 such
-   nets on e04, 16 of them clock nets. The stage cannot keep a given net
-   out of that, so the ECO does not route only the nets that it touches.
+   (``flow/lib/change_route.tcl``). The global router gives every net new
+   guides (without release 1.0's layer adjustment of 0.25), and the
+   detailed router, with the release 1.0 layer ranges (signals M2 to M7,
+   clocks M4 to M7) and iteration bound (64), reads the existing wiring as
+   routed and routes the nets without wiring. Since the held wiring is
+   ordinary wiring, the router keeps every rule against it, corner spacing
+   and end-of-line keep-out included. With every net's guides new, it may
+   also rip up and route again a release 1.0 net that the change did not
+   touch to clear its markers. On e04 it rerouted 188 such nets, 16 of them
+   clock nets, among them the clk_rf branch nets ``clk_rf_a``, ``clk_rf_f``
+   and ``clk_rf_t`` and the roots of clk_acq, clk_dig and clk_mem
+   (``runs/e04_route_other_nets.txt``). The stage cannot keep a given net
+   out of that, and the router's log does not say which marker moved each
+   net, so the ECO does not route only the nets that it touches. The next
+   ECO method must keep the wiring of the clock nets.
    The stage stops if the router leaves a marker, writes no marker report,
    or leaves a changed net with two pins or more without wiring. The old
    inputs of the remade read data registers keep their driver alone and
@@ -164,8 +169,54 @@ database and keeps ports, pins, pin order, outline and placement, with no
 exception: the frozen check does not count fill, so the fill that gave way
 to the new cells needs none (e01 failed on such an exception, which matched
 nothing). Its own goals are no cell moved or removed, and at most 2,511
-cells added: the change's 837 logic cells and at most two new fill cells
-beside each, as the configuration's comment derives. The check counts
-logic cells only: e04 and e05 added 837. Equivalence compares the ECO's final netlist with the patched RTL
-synthesised again. The runs e04 (working build) and e05 (fresh clone) ended
-their sign-off with every group passed (runs/README.rst).
+cells added. That bound is three times the 837 logic cells that the check
+counts, because it allows two new fill cells beside each logic cell, and the
+check does not count fill. e04 and e05 added 837. Release 1.1's
+configuration is kept as released, and any later ECO gets a bound on logic
+cells alone. Equivalence compares the ECO's final netlist with the patched
+RTL synthesised again. The FFT's fourth and fifth delay lines have been
+listed under ``[[retimed]]`` since e01. Release 1.1's database passes the
+rtl check without that entry, and it stays with the rest of the
+configuration (``runs/README.rst``, rtl pairing of the FFT delay lines). The
+runs e04 (working build) and e05 (fresh clone) ended their sign-off with
+every group passed (runs/README.rst).
+
+Known limits
+============
+
+* The ECO stage has no timing repair step. No release 1.0 cell may be moved
+  or resized, and the ECO's runs had no negative slack after routing, so
+  the stage reads every path and stops on a negative slack (step 6). A
+  repair would have to size or add the ECO's own cells.
+* The 22 new registers are not scan cells, so the new logic has no scan
+  test, and capture patterns must treat them as unknown sources (section
+  Scan).
+* The five remade read data bits leave their release 1.0 input cones placed
+  and driving nothing, since the ECO removes no cell. They cost area and
+  leakage only.
+* The router rerouted 188 release 1.0 nets that the change did not touch,
+  16 of them clock nets (step 5). Their new wiring is checked by the
+  sign-off like every net, and the clock report still passes at every
+  corner (clk_rf skew 51.5 ps at SS on e04 against 51.3 ps on r12), but
+  their delays differ from release 1.0's, so release 1.1's timing views and
+  SPEF replace release 1.0's everywhere. The earlier method, which held
+  every other net as special wiring, rerouted more (e01: 867 held nets) and
+  did not keep the spacing rules against them.
+* Only detailed wiring that changed counts as rerouted, although every net
+  gets new global route guides. ``scripts/route_diff.py`` compares signal
+  nets only (supply and special wiring are not compared, and the ECO changes
+  no power grid) and reports counts without a limit that fails. The stage's
+  own wiring check sees only that each changed net has wiring, and opens
+  within a net are left to the sign-off's routing check (0 of 69,003 nets
+  open in e04 and e05).
+* The ECO's routed database repeated byte for byte at 12 threads (e04, e05)
+  and in the 8-thread trial on the same change database. Other thread
+  counts were not tried.
+* The cells_added goal of 2,511 is three times the 837 logic cells that the
+  check counts (section Sign-off).
+* The FFT's delay lines stand under ``[[retimed]]``, which release 1.1's
+  database does not need (section Sign-off).
+* The bench has no run in which the frame tag wraps at 2^16 between two
+  frames of one stream, which the first-frame rule reads (tag not the last
+  tag plus 1). The trace unit bench (``scripts/trace_unit.sh``) is release
+  1.0's and does not drive the new ports.

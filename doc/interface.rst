@@ -335,6 +335,13 @@ N + 44 cycles (300 at N = 256). Frames that drain after a switch-off or a
 break give their pulse as usual. A frame that is discarded or lost in a reset
 gives none.
 
+L_trig is N + 39 cycles, 295 at N = 256, in releases 1.0 and 1.1
+(specification, section RF trigger latency). The 1200 speed grade has release
+1.1's RTL, so it has the same L_trig of 295 clk_rf cycles, against the same
+limit of N + 44 = 300, and gives one frame every 256 cycles. Its cycle is
+833.3 ps rather than 941 ps, so the pulse comes 245.8 ns after the edge that
+takes the last sample, against 277.6 ns.
+
 Event links
 ===========
 

@@ -54,6 +54,8 @@ pclk      100 MHz   10 ns     APB registers
 The five clocks are mutually asynchronous. Setup uncertainty is 3% of each
 period and hold uncertainty is 8 ps. In the ``shift`` mode every clock runs at
 100 MHz with ``scan_en`` and ``test_mode`` at 1. The ``func`` mode has both at 0.
+The 1200 speed grade runs clk_rf at 1.2 GHz (833.3 ps) and every other clock
+as above (1200 speed grade, ``doc/grade_1200.rst``).
 
 Clock gates
 -----------
@@ -604,7 +606,9 @@ west and 2.16 um north and south for the pins and the power ring the die is
 24,362 um2. Every macro has its signal
 pins on its west edge on M4 and its supplies as horizontal M4 stripes, so
 macros stand in R0, MY, MX or R180, where the M5 straps cross the stripes
-(DR-9), and face their pins toward the logic they serve.
+(DR-9), and face their pins toward the logic they serve. The 1200 speed grade
+sizes its outline by the same rule from its own synthesis and keeps this
+floorplan (1200 speed grade, ``doc/grade_1200.rst``).
 
 =============== ===============================================================
 place           content

@@ -81,11 +81,14 @@ reason = "scan chains are stitched after placement; test_mode only opens the clo
 registers = ["u_align.field_offset*", "u_trace.u_cordic.queue*"]
 reason = "arrays mapped as memories by synthesis; names follow its word layout, so what they feed is compared by the random runs"
 
-# The FFT's fourth and fifth delay lines are arrays that synthesis maps as memories in the same way (their
-# flip-flops are u_fft.u_delay4.taps[0][0] to [0][335] and [1][..] in both releases' netlists). Release 1.0's
-# rtl check paired them with the RTL's words; on release 1.1's netlist, whose FFT cells are release 1.0's
-# unchanged, it left 188 of them and the registers that they feed unmatched (run e01), so they are compared by
-# the random runs like the arrays above.
+# The FFT's fourth and fifth delay lines are arrays that synthesis maps as memories too. The rtl check reads
+# the RTL twice: as written, where the arrays keep the RTL's word layout and their flip-flops pair with nothing, and
+# optimised by Yosys, where they pair by name. It keeps the optimised reading only if that one finds no difference.
+# On e01's database it was refused, most likely over apb_prdata[9:5], whose read-back gates e01's equiv check also
+# failed on (the log does not say), so the check fell back to the written reading and listed 188 unmatched FFT
+# registers. The FFT's cells and RTL were the same as release 1.0's, so the cause is the command's choice of
+# reading. Release 1.1's database (e05) passes without this entry (runs/README.rst, rtl pairing of the FFT delay
+# lines), and the entry is kept because release 1.1's configuration stays as released.
 [[retimed]]
 registers = ["u_fft.u_delay4.taps*", "u_fft.u_delay5.taps*"]
 reason = "arrays mapped as memories by synthesis; names follow its word layout, so what they feed is compared by the random runs"

@@ -1,0 +1,232 @@
+================
+1200 speed grade
+================
+
+The 1200 speed grade is Penpont-MKR with the function of release 1.1 (the RF
+trigger edge mode) and clk_rf at 1.2 GHz (833.3 ps), for the instrument's
+wider-span model. Its sources are those of release 1.1, which is release 1.0's
+RTL with the edge mode's patches applied. It is laid out afresh from synthesis
+to GDS, so it is a new layout and not an ECO of release 1.1.
+
+``make DESIGN=penpont_mkr_1200`` builds the grade into
+``build/penpont_mkr_1200`` from the block folder ``flow/penpont_mkr_1200``,
+whose design description lists the patched sources and whose floorplan, clock
+and clock repair scripts are release 1.0's. The grade is signed off with
+``signoff/penpont_mkr_1200.toml``, which includes the specification's limits
+for the grade (``signoff/penpont_mkr_1200.limits.toml``). Releases 1.0
+(``build/penpont_mkr``) and 1.1 (``build/penpont_mkr_edge``) are built as
+before and do not change. The plan behind this section is the Penpont-MKR
+architecture note, section Speed grade 1200.
+
+Against the 1.0625 GHz grade
+============================
+
+=========================================== ================== ==================
+item                                        1.0625 GHz grade   1200 grade
+=========================================== ================== ==================
+clk_rf period                               941 ps             833.3 ps
+clk_rf setup uncertainty                    28.3 ps            25.0 ps
+bound on reset ports and clk_rf crossings   941 ps             833.3 ps
+idle scan ports of clk_rf chains in func    470.5 ps           416.65 ps
+I/Q input delay, RF trigger output delay    425 ps, 520 ps     unchanged
+I/Q pins to first register                  488 ps             383 ps
+last register to RF trigger pins            393 ps             288 ps
+other clocks, port budgets, shift, hold     as released        unchanged
+threshold flavours in synthesis             LVT, RVT, SLVT     LVT alone
+setup margin of the flow's repairs          0 ps               5 ps
+clk_rf port, trunk and branch nets          plain wires        non-default rule
+outline                                     191.16 x 127.44 um 3:2 at 54% over
+                                                               own synthesis
+pins, macros, power grid, clock structure   as released        unchanged
+insertion, gate arrival, skew limits        350, 120, 80 ps    unchanged
+idle ratio, IR drop, SLVT share, top layer  15%, 3%, 35%, M7   unchanged
+RF trigger latency, frame period            300, 256 cycles    unchanged
+spare cells                                 none               none
+=========================================== ================== ==================
+
+The released figures are those of the integration notes and the specification,
+section Floorplan. The grade's outline is held to at most 26,000 um2 and an
+aspect of 1.49 to 1.51, and its shift SDC is release 1.0's unchanged.
+
+The external delays are given in picoseconds and do not follow the period.
+From the mean clock arrival at the port registers, the I/Q pins leave
+833.3 - 425 - 25.0 = 383 ps to the first register, and the last register
+leaves 833.3 - 520 - 25.0 = 288 ps to the trigger pins. Both registers must
+stand beside their pins.
+
+The floorplan script sizes the core at 54% over the synthesized cell and macro
+area and rounds it to whole groups of rows. The grade's synthesis gives
+8,151.1 um2 of cells and 4,233.7 um2 of macros, which need 22,935 um2 of core.
+The 3:2 core on the row grid is 184.68 x 123.12 um (22,738 um2, 54.5% at the
+start), and with release 1.0's margins the die is 191.16 x 127.44 um
+(24,361 um2, aspect 1.500). This is release 1.0's outline.
+
+Timing plan
+===========
+
+Release 1.1 signs off with +19.5 ps of setup slack (run e05). The grade's
+period is 107.7 ps shorter and its uncertainty 3.3 ps smaller, so every clk_rf
+path loses 104.4 ps. Run g00 times e05's final netlist and SPEF at SS with the
+grade's func SDC and finds 736 failing endpoints with a WNS of -84.9 ps, which
+is release 1.1's slack less that loss. Run g01 is the grade's first synthesis,
+placed with release 1.0's floorplan and placement script, with ideal clocks
+and placement parasitics. It has 290 failing endpoints and a WNS of -130.2 ps.
+Its netlist is release 1.1's synthesis byte for byte, with 49,147 RVT, 10,897
+LVT (the flip-flops among them) and 2,076 SLVT cells.
+``scripts/endpoint_classes.tcl`` sorts the failing endpoints by class
+(``runs/g00_e05_at_833_classes.txt``, ``runs/g01_place_classes.txt``). Each
+entry below gives the failing endpoints and the worst slack in ps.
+
+=============================== =========== =========== =============================
+class                           g00         g01         fix
+=============================== =========== =========== =============================
+trace magnitude and dB          92, -84.9   71, -109.5  LVT mapping, SLVT by repair
+FFT delay-line read and rewrite 155, -73.2  89, -98.4   LVT mapping
+alignment                       55, -72.6   20, -43.3   LVT mapping
+trace phase                     55, -68.8   38, -130.2  LVT mapping, first for repair
+FFT butterflies                 77, -65.2   44, -90.7   LVT mapping
+window                          130, -64.1  2, -31.6    LVT mapping
+FFT twiddle multipliers         93, -61.2   1, -7.3     LVT mapping
+other (sample counter)          26, -55.5   25, -21.4   LVT mapping
+record                          52, -40.1   none        LVT mapping
+trace peak and markers          1, -5.3     none        LVT mapping
+memory outputs and inputs       none        none        none (section Memory outputs)
+clock gate enables              none        none        none (section Gate enables)
+ports, registers and bridge     none        none        none
+=============================== =========== =========== =============================
+
+Run g02 synthesizes the same RTL with logic mapped to LVT alone (RVT and SLVT
+are excluded in synthesis only, flow setting ``synth_dont_use_cells``) and
+places it the same way. No endpoint fails, the worst clk_rf path has +12.6 ps
+(``u_trace.u_cordic.x[25]``), no SLVT cell is placed, and the cell area is
+8,151.1 um2 against 8,153.2 um2 (``runs/g02_place_clk_rf_worst.txt``). Run
+g03 maps logic to LVT and SLVT. ABC then takes 2,233 SLVT and 59,520 LVT
+cells, and placement gives -13.9 ps in the squarer of the trace level unit
+(``u_trace.u_level.g_square``, ``runs/g03_place_clk_rf_worst.txt``), which
+also holds the worst trace magnitude path of g00 and g01.
+
+The grade therefore maps logic to LVT alone and leaves SLVT to the repairs of
+the cones that need it, after the clock tree, after global route and in the
+ECO stage's flavour swap, each with 5 ps of setup margin. The ECO stage may
+still take RVT for hold. g02's margin is measured with ideal clocks, while
+the tree adds skew (51.3 ps at SS in release 1.0, run r12) and routing adds
+wire, so the repairs are expected to work on the same cones. Run g04 takes
+the whole flow with the LVT mapping, the trunk rule and release 1.0's macro
+placement, pins, power grid and clock structure, and gives the figures that
+are not known yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - lever not taken
+     - reason
+   * - synthesis at the grade's period
+     - ABC already maps for minimum delay. Its scripts at 941 and 833 ps
+       differ only in the ``-D`` target, and the two netlists have the same
+       md5 (g01). The setting is 833 ps and changes nothing.
+   * - useful skew on the star tree
+     - Kept in reserve. Release 1.0's routed skew of 51.3 ps leaves about
+       29 ps under the 80 ps limit.
+   * - macro and cone placement along the data flow
+     - Kept as release 1.0's, because no endpoint of g02 fails, and so none
+       fails from distance. This is judged at placement with ideal clocks
+       and is judged again at the clock tree and global route of g04.
+   * - RTL change
+     - The RTL stays release 1.1's. A change is made only where a report
+       shows that no implementation fix meets the period, as a patch after
+       the edge patch, and the latency must stay constant and within 300
+       cycles.
+
+Memory outputs
+--------------
+
+Every macro output is registered before any logic. The kit's views give 218 ps
+from clock to output. A flop of the kit is 1.45 times slower at SS than at TT,
+which makes that 316 ps at SS, and with the SDC's 10% margin on top the macro
+is timed at 348 ps. With the wire and the register's setup, a register after a
+macro output needs about 380 ps of the period. The period less uncertainty,
+833.3 - 25.0 = 808 ps, leaves about 430 ps, which covers any skew between the
+macro's clock pin and the register within the 80 ps limit. No memory output
+fails in g00 or g01. These figures rest on the typical-only macro views and
+are estimates.
+
+Gate enables
+------------
+
+A gate enable register sits at a leaf, and its gate's clock pin is reached
+earlier by the difference of their insertion delays. At 833 ps, with 25.0 ps
+of uncertainty and 5% OCV on the launching leaf, the enable path keeps
+833.3 - D - 25.0 - 0.05 L, where D is that difference and L the leaf's
+arrival. For D of 270 to 320 ps this is about 520 to 470 ps, and at the
+limits (a leaf at 350 ps and a gate at the pin) 441 ps. That time is left for
+the register's clock-to-output, its short wire to the gate beside it and the
+gate's setup. No clock gate enable fails in g00, which times release 1.1's
+routed tree.
+
+Trunk rule
+----------
+
+The clock tree stage creates a non-default rule for the clk_rf port net, the
+root gate's output and the three branch nets (``rf_branch_A``,
+``rf_branch_F``, ``rf_branch_T``). It doubles the spacing on M2 to M7 and the
+width on M4 to M7 (flow setting ``rf_trunk_ndr``). Release 1.0 routes these
+nets as plain wires (design review, CR-3). The rule's cost in routing tracks
+and its effect on the branch delays and the gate arrivals are read from g04's
+routed database and are not known yet. The sign-off's routing check held
+release 1.0's clock nets, which carry the tree builder's own non-default
+rules, to the LEF spacing only, so it is not expected to judge this rule
+either.
+
+IR drop
+-------
+
+Release 1.0's worst rail is VSS at 2.61% (run r12), at TT with 3 mW taken
+for each macro. The standard cells' power scales with the clock by
+941 / 833.3 = 1.13, while the 33 mW taken for the macros stays. If the worst
+point follows the whole block's power, the drop rises to about 2.7%, and if it
+follows the standard cells alone, to 2.95%, against the 3% limit. The flow
+has no IR analysis before sign-off, so the first figure is that of the ir
+check of g04's sign-off. The grid is strengthened if that figure exceeds the
+limit.
+
+SLVT share
+----------
+
+SLVT cells are at most 35% of cells, about 24,000 at release 1.1's count of
+68,328. LVT comes first. Synthesis maps no logic to SLVT, and the repairs
+take it only where a path fails. Release 1.1 has 1.5% SLVT (run e04), g01's
+synthesis 3.3% and g03's about 3.6%. ``scripts/cell_share.tcl`` measures the
+share on g04's final database.
+
+Checks of the grade
+===================
+
+The grade's own figures come from run g04 and its sign-off, by these
+checks.
+
+======================================= ===============================================
+figure                                  check
+======================================= ===============================================
+setup and hold slack, port budgets      slack, sdc and clocks checks of the sign-off
+insertion, gate arrivals, skew          ``scripts/clock_report.tcl`` at SS, TT and FF
+trunk rule tracks and branch delays     g04's routed database
+outline, pin order, utilization         goals ``die_area_um2`` and ``die_aspect``,
+                                        ``scripts/check_floorplan.tcl``
+IR drop, power                          ir and power checks of the sign-off
+SLVT share                              ``scripts/cell_share.tcl``
+idle-to-full ratio                      ``scripts/power_ratio.sh``
+trigger latency, frame period           goals ``bench_trigger_latency_cycles`` and
+                                        ``bench_frame_cycles``
+no spare cells                          structure and equiv checks of the sign-off
+======================================= ===============================================
+
+Spare cells and later changes
+=============================
+
+The grade holds no spare cells, because every cell must serve the function
+(design review, SG-2). A later change to the grade is therefore a functional
+ECO on its routed database, as release 1.1 is on release 1.0's. It adds
+cells, so the base layers change as well as the metal and via masks, and it
+cannot be a metal-only change. Such an ECO keeps the non-default rule on the
+clk_rf trunk.
