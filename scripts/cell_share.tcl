@@ -1,6 +1,6 @@
 # usage: openroad -exit scripts/cell_share.tcl with DB in the environment
 source flow/lib/libs.tcl
-source flow/penpont_mkr/setup.tcl
+source flow/[expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "penpont_mkr"}]/setup.tcl
 
 if {![file exists $::env(DB)]} {
   puts "cell share: $::env(DB) is missing"

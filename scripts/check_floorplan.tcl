@@ -10,6 +10,7 @@ proc scan_port {block name bit} {
 source flow/lib/libs.tcl
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/scan.tcl
+source scripts/pin_order.tcl
 set out $::env(BUILD)
 read_db $::env(CHECK_DB)
 
@@ -35,7 +36,8 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# utilization at the floorplan, within 1.5 points of the target (the core height is rounded to whole groups of 8 rows)
+# utilization at the floorplan, within 1.5 points of the specification's 54% (the core height is rounded to whole groups
+# of 8 rows)
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -57,8 +59,8 @@ if {$synth_area eq "NULL"} {
   result utilization 0 "the database does not record the synthesized cell area"
 } else {
   set start [expr {100 * ([$synth_area getValue] + $macro_area) / $core_area}]
-  result utilization [expr {abs($start - 100 * $core_utilization) <= 1.5}] \
-    [format "%.1f%% at the floorplan (target %.0f%% +- 1.5), %.1f%% now with scan and repair" $start \
+  result utilization [expr {abs($start - 54.0) <= 1.5}] \
+    [format "%.1f%% at the floorplan (target 54%% +- 1.5, flow setting %.0f%%), %.1f%% now with scan and repair" $start \
     [expr {100 * $core_utilization}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 }
 
@@ -66,6 +68,21 @@ if {$synth_area eq "NULL"} {
 foreach {name box} [list core $core die $die] {
   set ratio [expr {double([$box dx]) / [$box dy]}]
   result aspect_$name [expr {abs($ratio - 1.5) < 0.005}] [format "%.3f x %.3f um, %.4f:1" [um [$box dx]] [um [$box dy]] $ratio]
+}
+
+# die area against the bound of the design's limits
+set limits signoff/$::env(DESIGN).limits.toml
+set area_max ""
+if {[file exists $limits]} {
+  set handle [open $limits]
+  regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} [read $handle] -> area_max
+  close $handle
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$area_max eq ""} {
+  result die_area 0 [format "%.1f um2, no die_area_um2 bound found in %s" $die_area $limits]
+} else {
+  result die_area [expr {$die_area <= $area_max}] [format "%.1f um2, at most %s" $die_area $area_max]
 }
 
 # macros: count, orientation, grid, inside the core, no overlap
@@ -200,6 +217,44 @@ result pin_sides [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "$counted pins on their interface's side"}]
 set clock_pin [[$block findBTerm clk_rf] getBBox]
 result clk_rf_pin [expr {abs(([$clock_pin yMin] + [$clock_pin yMax]) / 2 - $middle_y) < $dbu}] "[um [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]] um, centre line at [um $middle_y] um"
+
+# Pin order along each side must be release 1.0's. Its final database is read where it has been built, and otherwise
+# the table written from it, which CI's fresh checkout has.
+set reference_db [expr {[info exists ::env(PIN_ORDER_DB)] ? $::env(PIN_ORDER_DB) : "build/penpont_mkr/6_final.odb"}]
+set reference_table [expr {[info exists ::env(PIN_ORDER_TABLE)] ? $::env(PIN_ORDER_TABLE) : "tests/pin_order/penpont_mkr.txt"}]
+set order [pin_order $block]
+set reference ""
+set table ""
+if {[file exists $reference_db]} {
+  set reference_database [odb::dbDatabase_create]
+  if {[catch {odb::read_db $reference_database $reference_db} message]} {
+    puts "note: $reference_db not read ($message), the pin order is compared with $reference_table"
+  } else {
+    set reference [pin_order [[$reference_database getChip] getBlock]]
+    set reference_name $reference_db
+  }
+}
+if {[catch {read_pin_order $reference_table} message]} {
+  puts "note: $message"
+} else {
+  set table $message
+}
+if {$reference eq "" && $table ne ""} {
+  set reference $table
+  set reference_name $reference_table
+}
+if {$reference eq ""} {
+  result pin_order 0 "neither $reference_db nor $reference_table could be read"
+} else {
+  set difference [pin_order_difference $order $reference]
+  result pin_order [expr {$difference eq ""}] [expr {$difference eq "" ? \
+    "[llength [concat {*}[dict values $order]]] pins in the order of $reference_name" : "against $reference_name, $difference"}]
+}
+if {$reference ne "" && $reference_name eq $reference_db} {
+  set difference [expr {$table eq "" ? "not read" : [pin_order_difference $table $reference]}]
+  result pin_order_table [expr {$difference eq ""}] [expr {$difference eq "" ? "$reference_table equals $reference_db" \
+    : "$reference_table against $reference_db, $difference"}]
+}
 
 # scan chains: walk each from scan_in through SI and QN, buffers included, to scan_out
 proc next_loads {net} {

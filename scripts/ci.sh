@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# every landing: model, unit benches, the sign-off function group, the release 1.1 bench, the flow through
-# placement and the early sign-off of the placed database
+# every landing: model, unit benches, the sign-off function group, the release 1.1 and 1200 grade benches, the flow
+# of release 1.0 and of the 1200 grade through placement and the early sign-off of both placed databases
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# make ci exports release 1.0's build folder and RTL list, which would win over the 1200 grade's own
+unset BUILD RTL_FILES DESIGN
+
 threads="${THREADS:-8}"
+half=$(( threads > 1 ? threads / 2 : 1 ))
 passed=0
 failed=0
 failures=()
@@ -34,11 +38,33 @@ step "release 1.1 sources patched from release 1.0" make edge-src
 step "reference model of release 1.1" bash -c "cd build/penpont_mkr_edge/src && python3 model/check_model.py"
 step "sign-off lock, design and bench of release 1.1" \
   signoff run signoff/penpont_mkr_edge.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_edge
-step "flow through global placement and floorplan check" make place THREADS="$threads"
+step "sign-off lock, design and bench of the 1200 grade" \
+  signoff run signoff/penpont_mkr_1200.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_1200
+
+# both placements side by side, each with half of the threads
+placed() {
+  local job=$1 log=$2 status
+  wait "$job"
+  status=$?
+  cat "$log"
+  return $status
+}
+mkdir -p build
+make place THREADS="$half" > build/ci_place.log 2>&1 &
+release_place=$!
+make DESIGN=penpont_mkr_1200 place THREADS="$half" > build/ci_place_1200.log 2>&1 &
+grade_place=$!
+step "flow through global placement and floorplan check" placed $release_place build/ci_place.log
+step "flow of the 1200 grade through global placement and floorplan check" placed $grade_place build/ci_place_1200.log
+
 step "early sign-off of the placed database" \
   signoff run signoff/penpont_mkr.toml --early build/penpont_mkr/3_place.odb -j "$threads"
+step "early sign-off of the 1200 grade's placed database" \
+  signoff run signoff/penpont_mkr_1200.toml --early build/penpont_mkr_1200/3_place.odb -j "$threads"
 step "SLVT share and utilization at placement" \
   env DB=build/penpont_mkr/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
+step "SLVT share and utilization of the 1200 grade at placement" \
+  env DESIGN=penpont_mkr_1200 DB=build/penpont_mkr_1200/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"

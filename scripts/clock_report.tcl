@@ -1,6 +1,6 @@
 # usage: openroad -exit scripts/clock_report.tcl with DB, CORNER (ss, tt or ff) and optional SPEF in the environment
 source flow/lib/libs.tcl
-source flow/penpont_mkr/setup.tcl
+source flow/[expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "penpont_mkr"}]/setup.tcl
 set_thread_count 4
 
 set corner [string tolower $::env(CORNER)]
@@ -48,7 +48,7 @@ proc judge {what value limit} {
   puts [format "%-44s %8.1f ps  limit %6.1f  %s" $what $value $limit $verdict]
 }
 
-puts "clock report, corner $corner, parasitics $parasitics, database $db"
+puts "clock report, corner $corner, parasitics $parasitics, database $db, constraints $sdc_func"
 
 # regional gates
 foreach {gate name} {root u_clocking.u_gate_root.u_icg A u_clocking.u_gate_a.u_icg F u_clocking.u_gate_f.u_icg T u_clocking.u_gate_t.u_icg} {

@@ -3,8 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist="${1:-${NETLIST:-build/penpont_mkr/6_final.v}}"
-spef="${2:-${SPEF:-build/penpont_mkr/6_final.spef}}"
+design="${DESIGN:-penpont_mkr}"
+netlist="${1:-${NETLIST:-build/$design/6_final.v}}"
+spef="${2:-${SPEF:-build/$design/6_final.spef}}"
+sdc="constraints/${design}_func.sdc"
 work="${POWER_BUILD:-build/power_ratio}"
 idle_run="${IDLE_RUN:-+test=idle +seed=2}"
 workload_run="${WORKLOAD_RUN:-+test=workload +seed=1}"
@@ -20,17 +22,18 @@ fail() {
 }
 
 # inputs and tools
-for file in "$netlist" "$spef" constraints/penpont_mkr_func.sdc tb/penpont_mkr_tb.sv; do
+for file in "$netlist" "$spef" "$sdc" tb/penpont_mkr_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
 for tool in verilator openroad python3; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the ASAP7 cells cannot be found"
-period_ps=$(awk '/create_clock -name clk_rf/ {for (i = 1; i <= NF; i++) if ($i == "-period") print $(i + 1)}' \
-  constraints/penpont_mkr_func.sdc)
-[[ "$period_ps" =~ ^[0-9]+$ ]] || fail "no clk_rf period in constraints/penpont_mkr_func.sdc"
-window_ps=$((window_cycles * period_ps))
+period_ps=$(awk '/create_clock -name clk_rf/ {for (i = 1; i <= NF; i++) if ($i == "-period") print $(i + 1)}' "$sdc")
+[[ "$period_ps" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no clk_rf period in $sdc"
+window_ps=$(awk -v cycles="$window_cycles" -v period="$period_ps" 'BEGIN { printf "%d", cycles * period + 0.5 }')
+# the bench runs clk_rf at 941 ps unless told otherwise
+period_ns=$(awk -v period="$period_ps" 'BEGIN { printf "%g", period / 1000 }')
 mkdir -p "$work"
 
 # gate-level bench
@@ -66,7 +69,7 @@ for run in idle workload; do
   cutter=$!
   simulated=1
   # shellcheck disable=SC2086
-  "$work/obj/bench" $plusargs +power_vcd="$pipe" > "$work/$run.sim.log" 2>&1 3>&- || simulated=0
+  "$work/obj/bench" $plusargs +period_ns="$period_ns" +power_vcd="$pipe" > "$work/$run.sim.log" 2>&1 3>&- || simulated=0
   exec 3>&-
   cut=1
   wait "$cutter" || cut=0
@@ -112,7 +115,7 @@ figure() {
 decimal='^[0-9]+\.[0-9]+$'
 count='^[0-9]+$'
 
-echo "power ratio: $netlist with $spef, TT corner, func constraints, propagated clocks"
+echo "power ratio: $netlist with $spef, TT corner, $sdc, propagated clocks, clk_rf at $period_ns ns in the bench"
 declare -A power memories block macros
 for run in "${runs[@]}"; do
   log="$work/$run.power.log"

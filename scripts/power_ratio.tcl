@@ -1,6 +1,6 @@
 # usage: openroad -exit scripts/power_ratio.tcl with NETLIST, SPEF, VCD and SCOPE in the environment
 source flow/lib/libs.tcl
-source flow/penpont_mkr/setup.tcl
+source flow/[expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "penpont_mkr"}]/setup.tcl
 set_thread_count 1
 
 foreach needed [list $::env(NETLIST) $::env(SPEF) $::env(VCD)] {

@@ -56,6 +56,34 @@ step "SLVT share and utilization of release 1.1" env DB="$edge/6_final.odb" open
 step "idle-to-full standard-cell power ratio of release 1.1" env POWER_BUILD=build/power_ratio_edge \
   bash scripts/power_ratio.sh "$edge/6_final.v" "$edge/6_final.spef"
 
+# the 1200 speed grade, a new layout of release 1.1's sources at clk_rf 833.3 ps
+grade="${GRADE:-build/penpont_mkr_1200}"
+step "sign-off of the 1200 grade, every group in both modes" \
+  signoff run signoff/penpont_mkr_1200.toml -D build="$grade" -j "$threads" --record
+
+# The grade's RTL is release 1.1's, so this simulates the same files as the release 1.1 step. They are taken from the
+# grade's design description, which a later patch of the grade's own would change.
+grade_reset_sim() {
+  local files
+  files=$(python3 -c 'import json; print(" ".join(json.load(open("flow/penpont_mkr_1200/design.json"))["files"]))') \
+    && [ -n "$files" ] || { echo "no RTL files in flow/penpont_mkr_1200/design.json"; return 1; }
+  # shellcheck disable=SC2086
+  BUILD_DIR="$PWD/build/reset_sim_1200" bash scripts/reset_sim.sh $files
+}
+step "four-state reset simulation of the 1200 grade (release 1.1's RTL)" grade_reset_sim
+step "scan shift through every chain of the 1200 grade's routed netlist" \
+  env DESIGN=penpont_mkr_1200 bash scripts/scan_shift.sh "$grade/6_final.odb"
+for corner in ss tt ff; do
+  step "clock report of the 1200 grade at $corner" env DESIGN=penpont_mkr_1200 DB="$grade/6_final.odb" CORNER=$corner \
+    SPEF="$grade/6_final.spef" openroad -no_splash -exit scripts/clock_report.tcl
+done
+step "SLVT share and utilization of the 1200 grade" \
+  env DESIGN=penpont_mkr_1200 DB="$grade/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
+step "idle-to-full standard-cell power ratio of the 1200 grade" env DESIGN=penpont_mkr_1200 \
+  POWER_BUILD=build/power_ratio_1200 bash scripts/power_ratio.sh "$grade/6_final.v" "$grade/6_final.spef"
+step "floorplan check of the 1200 grade's final database" env DESIGN=penpont_mkr_1200 BUILD="$grade" \
+  CHECK_DB="$grade/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
 fi

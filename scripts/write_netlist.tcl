@@ -1,5 +1,5 @@
 source flow/lib/libs.tcl
-source flow/penpont_mkr/setup.tcl
+source flow/[expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "penpont_mkr"}]/setup.tcl
 foreach lef [design_lefs] {
   read_lef $lef
 }
