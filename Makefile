@@ -58,7 +58,7 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
-signoff: views edge grade
+signoff: grade views edge
 	bash scripts/signoff.sh
 # The 1200 grade in a make of its own; BUILD and RTL_FILES of this one are exported and would win over its defaults.
 .PHONY: grade

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 database="${1:-build/penpont_mkr/6_final.odb}"
-work=build/scan_shift
+work="${SCAN_BUILD:-build/scan_shift}"
 mkdir -p "$work"
 if [ ! -f "$database" ]; then
   echo "scan shift: $database is missing"

@@ -24,7 +24,9 @@ step() {
   fi
 }
 
-# release 1.0
+# The three releases run side by side, each with half of the threads and a log of its own; their counts are
+# added at the end.
+release_1_0() {
 step "sign-off of release 1.0, every group in both modes" signoff run signoff/penpont_mkr.toml -D build="$build" -j "$threads"
 step "reference model" python3 model/check_model.py
 step "fft unit bench" bash scripts/fft_unit.sh
@@ -38,16 +40,19 @@ done
 step "SLVT share and utilization" env DB="$build/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
 step "idle-to-full standard-cell power ratio" bash scripts/power_ratio.sh "$build/6_final.v" "$build/6_final.spef"
 
+}
+
 # release 1.1, the trigger edge ECO on release 1.0's final database
+release_1_1() {
 edge="${EDGE:-build/penpont_mkr_edge}"
-# The ECO's run writes its figures into runs/signoff.csv (--record), against which its release run compares;
-# release 1.0's run compares against the rows of its own full run (r12).
+# Released runs compare their figures with the rows that runs/signoff.csv holds: release 1.0's from r12, release
+# 1.1's from e04. Only the grade's run records, so no two runs write that file at once.
 step "sign-off of release 1.1, every group in both modes" \
-  signoff run signoff/penpont_mkr_edge.toml -D build="$edge" -j "$threads" --record
+  signoff run signoff/penpont_mkr_edge.toml -D build="$edge" -j "$threads"
 step "reference model of release 1.1" bash -c "cd $edge/src && python3 model/check_model.py"
 step "four-state reset simulation of release 1.1" env BUILD_DIR="$PWD/build/reset_sim_edge" \
   bash scripts/reset_sim.sh "$edge"/src/rtl/*.sv
-step "scan shift through every chain of the release 1.1 netlist" bash scripts/scan_shift.sh "$edge/6_final.odb"
+step "scan shift through every chain of the release 1.1 netlist" env SCAN_BUILD=build/scan_shift_edge bash scripts/scan_shift.sh "$edge/6_final.odb"
 for corner in ss tt ff; do
   step "clock report of release 1.1 at $corner" env DB="$edge/6_final.odb" CORNER=$corner SPEF="$edge/6_final.spef" \
     openroad -no_splash -exit scripts/clock_report.tcl
@@ -55,8 +60,10 @@ done
 step "SLVT share and utilization of release 1.1" env DB="$edge/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
 step "idle-to-full standard-cell power ratio of release 1.1" env POWER_BUILD=build/power_ratio_edge \
   bash scripts/power_ratio.sh "$edge/6_final.v" "$edge/6_final.spef"
+}
 
 # the 1200 speed grade, a new layout of release 1.1's sources at clk_rf 833.3 ps
+grade_1200() {
 grade="${GRADE:-build/penpont_mkr_1200}"
 step "sign-off of the 1200 grade, every group in both modes" \
   signoff run signoff/penpont_mkr_1200.toml -D build="$grade" -j "$threads" --record
@@ -72,7 +79,7 @@ grade_reset_sim() {
 }
 step "four-state reset simulation of the 1200 grade (release 1.1's RTL)" grade_reset_sim
 step "scan shift through every chain of the 1200 grade's routed netlist" \
-  env DESIGN=penpont_mkr_1200 bash scripts/scan_shift.sh "$grade/6_final.odb"
+  env DESIGN=penpont_mkr_1200 SCAN_BUILD=build/scan_shift_1200 bash scripts/scan_shift.sh "$grade/6_final.odb"
 for corner in ss tt ff; do
   step "clock report of the 1200 grade at $corner" env DESIGN=penpont_mkr_1200 DB="$grade/6_final.odb" CORNER=$corner \
     SPEF="$grade/6_final.spef" openroad -no_splash -exit scripts/clock_report.tcl
@@ -83,6 +90,36 @@ step "idle-to-full standard-cell power ratio of the 1200 grade" env DESIGN=penpo
   POWER_BUILD=build/power_ratio_1200 bash scripts/power_ratio.sh "$grade/6_final.v" "$grade/6_final.spef"
 step "floorplan check of the 1200 grade's final database" env DESIGN=penpont_mkr_1200 BUILD="$grade" \
   CHECK_DB="$grade/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+}
+
+logs=build/signoff_logs
+mkdir -p "$logs"
+threads=$(( (threads + 1) / 2 ))
+for group in release_1_0 release_1_1 grade_1200; do
+  rm -f "$logs/$group.count" "$logs/$group.failures"
+  (
+    "$group"
+    printf '%s\n' "${failures[@]}" > "$logs/$group.failures"
+    echo "$passed $failed" > "$logs/$group.count"
+  ) > "$logs/$group.log" 2>&1 &
+done
+wait
+for group in release_1_0 release_1_1 grade_1200; do
+  cat "$logs/$group.log"
+  if [ ! -s "$logs/$group.count" ]; then
+    failed=$((failed + 1))
+    failures+=("$group ended without its count")
+    continue
+  fi
+  read -r group_passed group_failed < "$logs/$group.count"
+  passed=$((passed + group_passed))
+  failed=$((failed + group_failed))
+  while read -r name; do
+    if [ -n "$name" ]; then
+      failures+=("$name")
+    fi
+  done < "$logs/$group.failures"
+done
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"

@@ -56,5 +56,6 @@ set hold_margin 10.0
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-# clk_rf trunk and branches: double spacing on every routing layer, double width on the clock layers
-set rf_trunk_ndr {-spacing {M2:M7 *2} -width {M4:M7 *2}}
+# clk_rf trunk and branches at double spacing. Double width is not a legal M4 width (its width table starts 0.024,
+# 0.12), and the router of g04 ended each pass with Rect Only markers on the wide trunk wires of M4 and M5.
+set rf_trunk_ndr {-spacing {M2:M7 *2}}
