@@ -564,7 +564,7 @@ requirements and the request.
 The plan of the 1200 speed grade (Penpont-MKR architecture note, section
 Speed grade 1200) and a draft of its limits were given to one reviewer who
 had no part in them, with the requirements. The plan and the limits were
-then fixed as the table says. Run g04 is the grade's first full flow run.
+then fixed as the table says. Run g05 is the grade's full build and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -585,14 +585,14 @@ then fixed as the table says. Run g04 is the grade's first full flow run.
        288 ps inside the block, so both port registers stand beside their
        pins.
      - port timing of the sign-off of ``signoff/penpont_mkr_1200.toml`` in
-       func at SS (run g04)
+       func at SS (run g05)
    * - SG-2
      - A spare NAND2 with tied inputs and an open output serves no function,
        against the requirement that every cell serves the function.
      - serious
      - The grade holds no spare cells, so a later change to it is a
        functional ECO. The non-default rule on the clk_rf trunk stays.
-     - structure and equivalence checks of the grade's sign-off (run g04)
+     - structure and equivalence checks of the grade's sign-off (run g05)
    * - SG-3
      - The draft kept release 1.0's outline. The edge mode and synthesis at
        833 ps can add cell area, and each 1% of it adds about 0.36 points
@@ -602,12 +602,12 @@ then fixed as the table says. Run g04 is the grade's first full flow run.
        and the macros, at most 26,000 um2 (about 10% more cell area than
        release 1.0), with release 1.0's pin sides and pin order.
      - goal ``die_area_um2``; floorplan check of
-       ``scripts/check_floorplan.tcl`` at the grade's placement (run g04)
+       ``scripts/check_floorplan.tcl`` at the grade's placement (run g05)
    * - SG-4
      - A 200 x 121.8 um die meets the area bound but is not 3:2.
      - minor
      - A goal holds die_width_um / die_height_um between 1.49 and 1.51.
-     - goal ``die_aspect`` (run g04)
+     - goal ``die_aspect`` (run g05)
    * - SG-5
      - The plan quoted 218 ps with a 10% derate for a macro output, while the
        SDC derates macro arcs by the kit's flop corner ratio, which gives
@@ -617,7 +617,7 @@ then fixed as the table says. Run g04 is the grade's first full flow run.
      - minor
      - The plan quotes 316 ps and the IR range of 2.7% to 2.95%.
      - macro arcs at SS in the grade's sign-off timing; IR drop of its
-       sign-off (run g04)
+       sign-off (run g05)
 
 The grade's plan as written in ``doc/grade_1200.rst`` was then given to a
 reviewer who had no part in it, with the requirements and the request. Its

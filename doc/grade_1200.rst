@@ -34,7 +34,7 @@ last register to RF trigger pins            393 ps             288 ps
 other clocks, port budgets, shift, hold     as released        unchanged
 threshold flavours in synthesis             LVT, RVT, SLVT     LVT alone
 setup margin of the flow's repairs          0 ps               5 ps
-clk_rf port, trunk and branch nets          plain wires        non-default rule
+clk_rf port, trunk and branch nets          plain wires        double spacing
 outline                                     191.16 x 127.44 um 3:2 at 54% over
                                                                own synthesis
 pins, macros, power grid, clock structure   as released        unchanged
@@ -112,8 +112,10 @@ still take RVT for hold. g02's margin is measured with ideal clocks, while
 the tree adds skew (51.3 ps at SS in release 1.0, run r12) and routing adds
 wire, so the repairs are expected to work on the same cones. Run g04 takes
 the whole flow with the LVT mapping, the trunk rule and release 1.0's macro
-placement, pins, power grid and clock structure, and gives the figures that
-are not known yet.
+placement, pins, power grid and clock structure. Its tree stage and global
+route met the period with the flow's 5 ps margin, and its detailed route was
+stopped on the trunk rule's width (section Trunk rule). Run g05 repeats the
+flow with double spacing alone.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,8 @@ are not known yet.
    * - macro and cone placement along the data flow
      - Kept as release 1.0's, because no endpoint of g02 fails, and so none
        fails from distance. This is judged at placement with ideal clocks
-       and is judged again at the clock tree and global route of g04.
+       and was judged again at the tree stage and global route of g04, where the
+       repairs met the period with 5 ps of margin.
    * - RTL change
      - The RTL stays release 1.1's. A change is made only where a report
        shows that no implementation fix meets the period, as a patch after
@@ -169,14 +172,22 @@ Trunk rule
 
 The clock tree stage creates a non-default rule for the clk_rf port net, the
 root gate's output and the three branch nets (``rf_branch_A``,
-``rf_branch_F``, ``rf_branch_T``). It doubles the spacing on M2 to M7 and the
-width on M4 to M7 (flow setting ``rf_trunk_ndr``). Release 1.0 routes these
-nets as plain wires (design review, CR-3). The rule's cost in routing tracks
-and its effect on the branch delays and the gate arrivals are read from g04's
-routed database and are not known yet. The sign-off's routing check held
-release 1.0's clock nets, which carry the tree builder's own non-default
-rules, to the LEF spacing only, so it is not expected to judge this rule
-either.
+``rf_branch_F``, ``rf_branch_T``). It doubles the spacing on M2 to M7 (flow
+setting ``rf_trunk_ndr``), which is the rule that the tree builder gives its
+own root nets on ASAP7. Release 1.0 routes the trunk nets as plain wires
+(design review, CR-3).
+
+The rule does not double the width. M4's width table in the kit's technology
+LEF allows 0.024, 0.12, 0.216 um and wider steps, and no 0.048 um wire. With
+double width on M4 to M7, run g04's detailed router stopped improving at 19 to
+32 Rect Only markers on the trunk's M4 and M5 wires, and the run was stopped
+(runs/README.rst, g04). The next legal M4 width, 0.12 um, would take five
+tracks a wire.
+
+``scripts/ndr_report.py`` reads the routed length of every net under a
+non-default rule by layer and the extra tracks that its width and spacing
+take. The cost in tracks and the branch delays against release 1.0's come
+from the routed database of run g05.
 
 IR drop
 -------
@@ -187,7 +198,7 @@ for each macro. The standard cells' power scales with the clock by
 point follows the whole block's power, the drop rises to about 2.7%, and if it
 follows the standard cells alone, to 2.95%, against the 3% limit. The flow
 has no IR analysis before sign-off, so the first figure is that of the ir
-check of g04's sign-off. The grid is strengthened if that figure exceeds the
+check of g05's sign-off. The grid is strengthened if that figure exceeds the
 limit.
 
 SLVT share
@@ -197,20 +208,21 @@ SLVT cells are at most 35% of cells, about 24,000 at release 1.1's count of
 68,328. LVT comes first. Synthesis maps no logic to SLVT, and the repairs
 take it only where a path fails. Release 1.1 has 1.5% SLVT (run e04), g01's
 synthesis 3.3% and g03's about 3.6%. ``scripts/cell_share.tcl`` measures the
-share on g04's final database.
+share on g05's final database.
 
 Checks of the grade
 ===================
 
-The grade's own figures come from run g04 and its sign-off, by these
-checks.
+The grade's own figures come from run g05 (``make signoff`` in a fresh
+clone, which builds and signs off all three releases) and its sign-off, by
+these checks.
 
 ======================================= ===============================================
 figure                                  check
 ======================================= ===============================================
 setup and hold slack, port budgets      slack, sdc and clocks checks of the sign-off
 insertion, gate arrivals, skew          ``scripts/clock_report.tcl`` at SS, TT and FF
-trunk rule tracks and branch delays     g04's routed database
+trunk rule tracks and branch delays     ``scripts/ndr_report.py``, clock report
 outline, pin order, utilization         goals ``die_area_um2`` and ``die_aspect``,
                                         ``scripts/check_floorplan.tcl``
 IR drop, power                          ir and power checks of the sign-off
