@@ -619,11 +619,16 @@ then fixed as the table says. Run g05 is the grade's full build and sign-off.
      - macro arcs at SS in the grade's sign-off timing; IR drop of its
        sign-off (run g05)
 
-The grade's plan as written in ``doc/grade_1200.rst`` was then given to a
-reviewer who had no part in it, with the requirements and the request. Its
-findings follow in a table of their own, with IDs GR-1, GR-2 and on.
+The grade's plan (``doc/grade_1200.rst``) with the reports of runs g00 to g03
+and the tree-stage database of g04 was then given to a reviewer who had no
+part in it, with the requirements. The findings follow. The reviewer also
+recomputed the port budgets (383.3 and 288.3 ps), the idle scan port budget,
+the reset and crossing bounds, g00's slack, the outline (54.47% at the
+start), the macro output path (347.7 ps at SS), the gate enable margins, the
+useful-skew room and the hold repair count, and found them right.
 
 .. list-table::
+   :header-rows: 1
    :widths: 6 34 9 31 20
 
    * - ID
@@ -631,3 +636,49 @@ findings follow in a table of their own, with IDs GR-1, GR-2 and on.
      - Severity
      - Fix
      - Covered by
+   * - GR-1
+     - The trunk rule of g04 doubled the width on M4 to M7, to 0.048 um on M4
+       and M5 and 0.064 um on M6 and M7. Neither is in the layers' width
+       tables, and the kit's DRC deck marks such a wire shorter than about
+       0.48 um (M4.W.3 to M7.W.3 on test shapes). A wire that wide also needs
+       0.072 um of spacing, more than the doubled 0.048 um.
+     - serious
+     - The rule keeps each layer's own width and doubles the spacing only
+       (commit ``a086c63``). g04's detailed route had already stalled on it
+       (runs/README.rst, g04).
+     - ``scripts/ndr_report.py`` fails on a rule that changes a layer's
+       width (it fails on g04's tree-stage database); routing and drc checks
+       of the grade's sign-off (run g05)
+   * - GR-2
+     - The rule is assigned before the leaf balance, which splits the branch
+       nets to the gate enable registers with delay buffers, and the 21 new
+       nets inherit it. No listed check said which nets carry the rule.
+     - moderate
+     - The chains between a branch and its enable register belong to the
+       trunk and keep the rule. ``scripts/ndr_report.py`` fails unless the
+       rule covers the port net, the root gate's output and the three branch
+       nets exactly once each, and otherwise only those delay chains, each
+       routed.
+     - ``scripts/ndr_report.py`` on g05's final database
+   * - GR-3
+     - The bench and the goal allow any constant latency up to 300 cycles,
+       while the interface manual and the integration notes give 295 cycles,
+       the constant that the scope subtracts. A patch adding two stages would
+       pass every check with a wrong constant in the documents.
+     - minor
+     - ``signoff/penpont_mkr_1200.toml`` adds a goal of exactly 295 cycles
+       on ``bench_trigger_latency_cycles``, a tightening of the
+       specification's limit of 300.
+     - goals of the grade's release run
+   * - GR-4
+     - The plan left the first IR figure to sign-off, while the architecture
+       note checks it at the trial placement. Recomputed with the LVT cells'
+       higher switching energy, the upper bound is 2.97% against the 3%
+       limit, and a grid change after sign-off repeats the flow from the
+       floorplan.
+     - minor
+     - ``scripts/ir_estimate.tcl`` estimates the drop before routing,
+       calibrated on release 1.0's sign-off figure.
+     - ``scripts/ir_estimate.tcl`` on g04's tree-stage database; ir check
+       of the grade's sign-off (run g05)
+

@@ -3,6 +3,11 @@
 A wire of the rule's width and spacing takes (width + spacing) / pitch tracks of its layer, one of which a default
 wire would take, so the extra track length is the routed length times that share less one.
 
+The clk_rf trunk rule (rf_trunk) must cover the port net, the root gate's output, the three branch nets and the
+delay chains that the leaf balance put between a branch and its gate's enable register, and nothing else. Each of its
+nets must be routed, and the rule must keep every layer's own width, since the kit's width tables allow no double
+width. The report stops with status 1 otherwise.
+
 usage: openroad -python -exit scripts/ndr_report.py   with DB=routed.odb"""
 import os
 import sys
@@ -27,6 +32,28 @@ dbu = block.getDbUnitsPerMicron()
 nets = [net for net in block.getNets() if net.getNonDefaultRule() is not None]
 if not nets:
     fail("no net has a non-default rule")
+
+# the trunk rule's nets and widths
+# insert_buffer numbers the branch and chain nets after the names that the flow gives
+TRUNK = ["clk_rf", "u_clocking.clk_rf_trunk", "rf_branch_A", "rf_branch_F", "rf_branch_T"]
+trunk = {net.getName() for net in nets if net.getNonDefaultRule().getName() == "rf_trunk"}
+found = {name: [net for net in trunk if net == name or net.startswith(name) and net[len(name):].isdigit()] for name in TRUNK}
+missing = [name for name, matches in found.items() if len(matches) != 1]
+if missing:
+    fail(f"the trunk rule does not cover exactly one net for {', '.join(missing)}")
+chains = [name for name in trunk if name.startswith("rf_balance") and name[len("rf_balance"):].isdigit()]
+others = sorted(trunk - {match for matches in found.values() for match in matches} - set(chains))
+if others:
+    fail(f"the trunk rule covers {', '.join(others)}, which are no trunk net")
+rule = block.findNonDefaultRule("rf_trunk")
+for layer in block.getTech().getLayers():
+    if layer.getType() != "ROUTING":
+        continue
+    layer_rule = rule.getLayerRule(layer)
+    if layer_rule is not None and layer_rule.getWidth() != layer.getWidth():
+        fail(f"the trunk rule makes {layer.getName()} {layer_rule.getWidth() / dbu:.3f} um wide, "
+             f"not its own {layer.getWidth() / dbu:.3f} um")
+print(f"ndr report: the trunk rule covers the 5 trunk nets and {len(chains)} delay chain nets")
 
 rows = []
 totals = {}

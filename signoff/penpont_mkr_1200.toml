@@ -248,3 +248,10 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# The scope subtracts the RF trigger latency as a constant, and the interface manual gives the grade's value, so the
+# grade holds exactly that value within the specification's limit of 300 cycles.
+[[goal]]
+figure = "bench_trigger_latency_cycles"
+min = 295
+max = 295
