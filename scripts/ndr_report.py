@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Routed length of every net under a non-default rule, by layer, and the routing tracks that the rule costs.
-A wire of the rule's width and spacing takes (width + spacing) / pitch tracks of its layer, one of which a default
-wire would take, so the extra track length is the routed length times that share less one.
+On the track grid a wire of the rule blocks every neighbouring track whose wire would stand closer than the rule's
+spacing, so it takes one track and as many on either side; the extra track length is the routed length times the
+tracks that a default wire would leave free.
 
 The clk_rf trunk rule (rf_trunk) must cover the port net, the root gate's output, the three branch nets and the
 delay chains that the leaf balance put between a branch and its gate's enable register, and nothing else. Each of its
@@ -9,6 +10,7 @@ nets must be routed, and the rule must keep every layer's own width, since the k
 width. The report stops with status 1 otherwise.
 
 usage: openroad -python -exit scripts/ndr_report.py   with DB=routed.odb"""
+import math
 import os
 import sys
 
@@ -82,18 +84,19 @@ for net in sorted(nets, key=lambda item: item.getName()):
         width = layer_rule.getWidth() if layer_rule else layer.getWidth()
         spacing = layer_rule.getSpacing() if layer_rule else layer.getSpacing()
         pitch = layer.getPitch()
-        share = (width + spacing) / pitch
+        blocked = math.ceil((width / 2 + spacing + layer.getWidth() / 2) / pitch - 1e-9) - 1
+        tracks = 1 + 2 * blocked
         microns = length / dbu
-        extra = microns * (share - 1)
-        rows.append((net.getName(), rule.getName(), name, microns, width / dbu, spacing / dbu, pitch / dbu, share, extra))
-        total = totals.setdefault(name, [0.0, 0.0])
+        extra = microns * (tracks - 1)
+        rows.append((net.getName(), rule.getName(), name, microns, width / dbu, spacing / dbu, pitch / dbu, tracks, extra))
+        total = totals.setdefault((rule.getName(), name), [0.0, 0.0])
         total[0] += microns
         total[1] += extra
 
 print(f"{'net':22} {'rule':9} {'layer':5} {'length um':>9} {'width':>6} {'space':>6} {'pitch':>6} {'tracks':>6} {'extra track um':>14}")
 for row in rows:
-    print(f"{row[0]:22} {row[1]:9} {row[2]:5} {row[3]:9.1f} {row[4]:6.3f} {row[5]:6.3f} {row[6]:6.3f} {row[7]:6.2f} {row[8]:14.1f}")
-for name, (length, extra) in sorted(totals.items()):
-    print(f"total {name}: {length:.1f} um routed under the rule, {extra:.1f} um of extra track length")
+    print(f"{row[0]:22} {row[1]:9} {row[2]:5} {row[3]:9.1f} {row[4]:6.3f} {row[5]:6.3f} {row[6]:6.3f} {row[7]:6d} {row[8]:14.1f}")
+for (rule_name, name), (length, extra) in sorted(totals.items()):
+    print(f"total {rule_name} {name}: {length:.1f} um routed under the rule, {extra:.1f} um of extra track length")
 print(f"ndr report: {len(nets)} nets, {sum(total[0] for total in totals.values()):.1f} um, "
       f"{sum(total[1] for total in totals.values()):.1f} um of extra track length")
