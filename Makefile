@@ -26,7 +26,9 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(LOAD) flow/lib/floorplan.tcl flow/lib/p
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(LOAD) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/lib/cts.tcl $(BLOCK)/clock.tcl $(BLOCK)/clock_repair.tcl $(SHARED_BLOCK)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/lib/route.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl
+# a block's own ECO file runs the common ECO stage and then its own repairs
+ECO_SCRIPT := $(firstword $(wildcard $(BLOCK)/eco.tcl) flow/lib/eco.tcl)
+ECO_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl$(if $(wildcard $(BLOCK)/eco.tcl), $(BLOCK)/eco.tcl)
 FINAL_INPUTS := $(BUILD)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
 
@@ -94,7 +96,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call timed,route,$(OPENROAD) flow/lib/route.tcl > $(BUILD)/5_route.log 2>&1)
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.hash
-	$(call timed,eco,$(OPENROAD) flow/lib/eco.tcl > $(BUILD)/5_eco.log 2>&1)
+	$(call timed,eco,$(OPENROAD) $(ECO_SCRIPT) > $(BUILD)/5_eco.log 2>&1)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(call timed,final,$(OPENROAD) flow/lib/final.tcl > $(BUILD)/6_final.log 2>&1)
