@@ -210,6 +210,24 @@ take it only where a path fails. Release 1.1 has 1.5% SLVT (run e04), g01's
 synthesis 3.3% and g03's about 3.6%. ``scripts/cell_share.tcl`` measures the
 share on g05's final database.
 
+ECO stage
+=========
+
+The grade's ECO stage (``flow/penpont_mkr_1200/eco.tcl``) runs the common
+ECO stage of release 1.0 (routed parasitics, SLVT for the drivers of slow
+nets, flavour swaps for setup and hold) and then repairs slew that a flavour
+swap cannot. A net that still has a load over the slew limit at either
+corner gets a second buffer (BUFx12f in SLVT) at the centre of the far half
+of its loads, counted by distance from the driver. Only the new buffers are
+legalized, every other cell is locked, and only the changed nets lose their
+wiring before the detailed router runs. The stage stops on a router marker,
+on a missing marker report or on a changed net without wiring.
+
+In run g05 one net needed it. A placement buffer (``place3550``) drove 78
+loads, and after the flavour swap it was already the largest SLVT buffer,
+while 13 of its loads had 320.5 to 326.4 ps of slew at FF against the
+Liberty limit of 320 ps. The stage put 39 of them behind a new buffer.
+
 Checks of the grade
 ===================
 

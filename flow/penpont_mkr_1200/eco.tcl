@@ -72,6 +72,29 @@ if {[dict size $slow_nets] > 0} {
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
+  # A new cell changes the pin access of the cells beside it. g06's router stopped with DRT-1231 on a flip-flop's
+  # SE pin beside the new buffer, so the nets of every cell within 2 um of a new buffer are routed again too.
+  set reach [expr {round(2.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![string match slew_split* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0} {
+          lappend changed $net
+        }
+      }
+    }
+  }
+  puts "eco: [llength $changed] nets routed again"
   foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -9,14 +9,26 @@ the frame, raises an RF trigger on a marker threshold and keeps a 256-frame
 history of 256-bit records that is read over AXI4-Stream. It is one flat block,
 `penpont_mkr`, in ASAP7 at 1.0625 GHz (SS 0.63 V 100 C), with 11 SRAM macros.
 Release 1.1 adds an edge mode to the RF trigger (CFG_TRIG_EN bits 9:5), made as
-a functional ECO on release 1.0's routed database (doc/eco.rst).
+a functional ECO on release 1.0's routed database (doc/eco.rst). Release 1.2,
+the 1200 speed grade, is release 1.1's function with clk_rf at 1.2 GHz
+(833.3 ps) in a new layout of its own (doc/grade_1200.rst).
 
-<img src="doc/images/penpont_mkr_units.png" alt="Release 1.0 layout, standard cells by unit" width="500">
+<img src="doc/images/penpont_mkr_1200_units.png" alt="1200 speed grade layout, standard cells by unit" width="500">
 
-Release 1.0 (run r12), standard cells by unit and memories outlined. Release
-1.1's added cells and new wiring are in `doc/images/penpont_mkr_edge_eco.png`.
+The 1200 speed grade (run g05), standard cells by unit and memories outlined.
+Release 1.0's layout is in `doc/images/penpont_mkr_units.png` and release
+1.1's added cells and new wiring in `doc/images/penpont_mkr_edge_eco.png`.
 
 ## Status
+
+**Release 1.2, the 1200 speed grade, is not signed off.** Its layout meets
+the period and every target but one slew limit: run g05 (`make signoff` in a
+fresh clone at `a086c63`) ended `SIGNOFF FAIL` with 27 checks passed, on
+`electrical` (13 loads of one net at 326 ps of slew at FF against 320 ps)
+and `record` (no recorded row yet). The grade's ECO stage of its own,
+which splits such a net, is open (see Release 1.2). Releases 1.0 and 1.1
+were rebuilt in the same clone (r15, e07) with the same final netlists, DEF
+and SPEF as their releases.
 
 Releases 1.0 and 1.1 are signed off, and only a run that ends `SIGNOFF PASS`
 counts as signed off. Closed in both are every target of the specification's
@@ -93,10 +105,61 @@ Release 1.1 (doc/eco.rst, section Known limits):
 
 ## Release 1.2, 1200 speed grade
 
-Release 1.2 is in progress and not signed off yet. It has release 1.1's
-function with clk_rf at 1.2 GHz (833.3 ps) in a new layout, built by `make
-DESIGN=penpont_mkr_1200` and held to the specification's limits in
-`signoff/penpont_mkr_1200.limits.toml`.
+`make DESIGN=penpont_mkr_1200 views` builds the grade into
+`build/penpont_mkr_1200` from release 1.1's patched sources, with logic mapped
+to LVT, release 1.0's floorplan, pins, grid and clock structure, and double
+spacing on the clk_rf trunk and branch nets. Its limits are the
+specification's `signoff/penpont_mkr_1200.limits.toml`, its configuration
+`signoff/penpont_mkr_1200.toml` and its constraints
+`constraints/penpont_mkr_1200_func.sdc` and `_shift.sdc`. The plan, the
+classes of failing paths at 833 ps and the reasons for each fix are in
+doc/grade_1200.rst, and its review is doc/design_review.rst, SG-1 to SG-5
+and GR-1 to GR-4.
+
+| target | limit | result | run |
+|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 27 passed; failed `electrical` and `record` | g05 sign-off |
+| setup, both modes, every corner | no violation | +13.7 ps (func, SS) | g05 sign-off |
+| hold, both modes, every corner | no violation | +6.8 ps (FF) | g05 sign-off |
+| slew | Liberty and SDC limits | 13 loads of `net3550` at up to 326.4 ps at FF, limit 320 | g05 sign-off |
+| frame period, trigger latency | 256, exactly 295 (at most 300) cycles | 255.9, 295 | g05 sign-off |
+| bench, gatesim, coverage | all pass, 90% | 19 of 19, 24 of 24, 99.6% lines and 99.4% branches | g05 sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | g05 sign-off |
+| equivalence, RTL match, crossings, structure, routing, LVS, DRC, placement, grid, macros | pass | pass (DRC: no judged marker in the default draw) | g05 sign-off |
+| die area, aspect | at most 26,000 um2, 1.49 to 1.51 | 24,361 um2 (191.16 x 127.44 um), 1.500 | g05 sign-off |
+| starting utilization | 54% | 54.5%, 60.5% after routing | g05 floorplan check |
+| pin sides and order | release 1.0's | 315 pins in release 1.0's order | g05 floorplan check |
+| static IR drop | 3% per rail | 2.65% | g05 sign-off (estimate before routing 2.69%, `scripts/ir_estimate.tcl` on g04) |
+| power, workload average | reported | 63.9 mW (48.0 mW memories, estimate) | g05 sign-off |
+| clk_rf insertion at gates root, A, F, T | 120 ps | 31.6, 85.0, 90.8, 91.0 ps at SS | g05 clock report |
+| clk_rf insertion at the latest leaf | 350 ps | 304.6 ps at SS, 226.5 at TT, 183.2 at FF | g05 clock report |
+| skew per domain | 80 ps | rf 50.2 at SS, 41.7 at TT, 36.6 at FF; acq 20.0, dig 16.9, mem 61.7, pclk 9.1 at SS | g05 clock report |
+| SLVT share | 35% of cells | 0.2% (113 of 66,841) | g05 `scripts/cell_share.tcl` |
+| idle to full standard-cell power | 15% | 4.08% (1.677 against 41.095 mW, TT) | g05 `scripts/power_ratio.sh` |
+| scan shift, every chain | no mismatch | 8 of 8 chains | g05 `scripts/scan_shift.sh` |
+| trunk rule | double spacing | 5 trunk nets and 21 delay chains, 193 um, 385 um of extra track length | g05 `scripts/ndr_report.py` |
+
+Sustained full-load power, from the power ratio's window of 2,048 clk_rf
+cycles at TT (run g05), is 78.7 mW for the block: 41.1 mW of standard cells
+and 37.6 mW of memories (estimate), against the sign-off's workload average
+of 63.9 mW, which averages over the whole workload run with frames streaming
+for about a third of it.
+
+Open in release 1.2:
+
+- `electrical`: one placement buffer drives 78 loads, 13 of them over the
+  FF slew limit by up to 6.4 ps. The grade's ECO stage
+  (`flow/penpont_mkr_1200/eco.tcl`) splits such a net behind a second
+  buffer. In the clean checkout its router stopped with DRT-1231 (a pin
+  beside the new buffer without an access point); the stage now routes the
+  nets of the new buffer's neighbours again, and that run is not finished
+  (runs/README.rst, g06).
+- `record`: `runs/signoff.csv` has no row of the grade until its
+  `--record` run on the final database.
+- The grade's release run, the release runs of 1.0 and 1.1 on r15 and e07,
+  and `make signoff` to its end have not been run.
+- The ECO stage's own stops (router marker, missing report, unrouted
+  changed net) have not been seen to fail on a bad input.
 
 ## Build and test
 
@@ -106,9 +169,10 @@ ASAP7 platform of OpenROAD-flow-scripts, read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci`, run by CI through `.ci/run` | model check, unit benches, reset simulation, the sign-off's function groups, the flow through global placement with its checks and `signoff run --early`; ends with `N passed, M failed` |
+| `make ci`, run by CI through `.ci/run` | model check, unit benches, reset simulation, the sign-off's function groups, the lock, design and bench checks of releases 1.1 and 1.2, the flow of release 1.0 and of the 1200 grade through global placement with the floorplan check and `signoff run --early` on both; ends with `N passed, M failed` |
 | `make views` (or `synth` ... `final`) | release 1.0's stages into `build/penpont_mkr` |
 | `make edge` | release 1.1's patched sources, synthesis, ECO, final and views into `build/penpont_mkr_edge` |
+| `make grade` (`make DESIGN=penpont_mkr_1200 views`) | the 1200 speed grade's stages into `build/penpont_mkr_1200` |
 | `make signoff` | every release from a clean checkout, each sign-off and the own scripts (`scripts/signoff.sh`) |
 | `signoff run signoff/NAME.toml` | the full sign-off of one release |
 
@@ -116,7 +180,10 @@ ASAP7 platform of OpenROAD-flow-scripts, read from `$FLOW_HOME/platforms/asap7`.
 
 `make views` writes release 1.0's views into `build/penpont_mkr/`, and `make
 edge` release 1.1's into `build/penpont_mkr_edge/` under the same names, with
-the same SDC, pins, outline and LEF. None is committed.
+the same SDC, pins, outline and LEF. `make grade` writes the 1200 speed grade's
+views into `build/penpont_mkr_1200/`, with its own SDC
+(`constraints/penpont_mkr_1200_func.sdc`, `_shift.sdc`) and the same pins and
+outline. None is committed.
 
 | view | file | note |
 |---|---|---|
@@ -125,13 +192,14 @@ the same SDC, pins, outline and LEF. None is committed.
 | LEF | `penpont_mkr.lef` | pins on M4 and M5, supplies on M7 |
 | Liberty | `penpont_mkr_ss.lib`, `penpont_mkr_ff.lib` | SS 0.63 V 100 C, FF 0.77 V 0 C; memory arcs are estimates |
 | SDC | `constraints/penpont_mkr_func.sdc`, `penpont_mkr_shift.sdc` | functional mode and scan shift |
-| clock report, worst paths | `runs/r12_*.txt`, `runs/e04_*.txt` | |
+| clock report, worst paths | `runs/r12_*.txt`, `runs/e04_*.txt`, `runs/g05_*.txt` | |
 
 ## Documents
 
 `doc/` holds the specification (`spec.rst`), the interface manual
 (`interface.rst`), the unit interfaces (`units.rst`), the integration notes
 for pins, clocks, budgets and power (`integration.rst`), the design review
-(`design_review.rst`) and the ECO method (`eco.rst`). `runs/` holds the run
+(`design_review.rst`), the ECO method (`eco.rst`) and the 1200 speed grade
+(`grade_1200.rst`). `runs/` holds the run
 records, `eco/trig_edge/` release 1.1's patch set and `signoff/` the sign-off
 configurations and limits.
