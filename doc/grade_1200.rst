@@ -251,6 +251,39 @@ trigger latency, frame period           goals ``bench_trigger_latency_cycles`` a
 no spare cells                          structure and equiv checks of the sign-off
 ======================================= ===============================================
 
+Results
+=======
+
+Run g05 built the grade in a fresh clone (commit ``a086c63``) and its
+sign-off ended ``SIGNOFF FAIL`` with 27 checks passed. It failed
+``electrical`` on one net over the FF slew limit (section ECO stage) and
+``record``, for which the grade's ``--record`` run is still to come. The
+figures below are g05's. The grade is not signed off.
+
+=================================== ======================== ===================================
+figure                              limit                    g05
+=================================== ======================== ===================================
+setup slack, worst                  no violation             +13.7 ps (func, SS)
+hold slack, worst                   no violation             +6.8 ps (FF)
+gates root, A, F, T at SS           120 ps                   31.6, 85.0, 90.8, 91.0 ps
+latest clk_rf leaf at SS            350 ps                   304.6 ps
+skew, clk_rf at SS, TT, FF          80 ps                    50.2, 41.7, 36.6 ps
+skew at SS, acq, dig, mem, pclk     80 ps                    20.0, 16.9, 61.7, 9.1 ps
+static IR drop                      3%                       2.65%
+SLVT share                          35%                      0.2% (113 of 66,841 cells)
+idle to full standard-cell power    15%                      4.08% (1.677 against 41.095 mW)
+starting utilization, die           54%, 26,000 um2          54.5%, 24,361 um2, aspect 1.500
+trigger latency, frame period       295 (300), 256 cycles    295, 255.9
+=================================== ======================== ===================================
+
+Against release 1.0 (run r12) the trunk rule took the branch delays down by
+2.9 ps to gate F and 7.3 ps to gate T, whose branch runs 77 um on M6. It
+costs two neighbouring tracks beside each of its 193 um of wire, 385 um of
+track length, against 329,000 um of signal wiring
+(``runs/g05_ndr_report.txt``). The IR estimate before routing
+(``scripts/ir_estimate.tcl`` on g04's tree stage, calibrated to release 1.0's
+2.61%) gave 2.69%, and the sign-off gave 2.65%, so the grid was kept.
+
 Spare cells and later changes
 =============================
 

@@ -64,35 +64,16 @@ if {[dict size $slow_nets] > 0} {
     lappend changed $net $new_net
   }
 
-  # only the new buffers move
+  # Only the new buffers move, each with two free sites on either side. Put straight beside a flip-flop, the
+  # buffer of g06 left its SE pin without an access point (DRT-1231), also with the neighbours' nets routed again.
   foreach inst $placed {
     $inst setPlacementStatus LOCKED
   }
+  set new_buffers [lmap inst [$block getInsts] {expr {[string match slew_split* [$inst getName]] ? [$inst getName] : [continue]}}]
+  set_placement_padding -instances [get_cells $new_buffers] -left 2 -right 2
   detailed_placement
   foreach inst $placed {
     $inst setPlacementStatus PLACED
-  }
-  # A new cell changes the pin access of the cells beside it. g06's router stopped with DRT-1231 on a flip-flop's
-  # SE pin beside the new buffer, so the nets of every cell within 2 um of a new buffer are routed again too.
-  set reach [expr {round(2.0 * $dbu)}]
-  foreach inst [$block getInsts] {
-    if {![string match slew_split* [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0} {
-          lappend changed $net
-        }
-      }
-    }
   }
   puts "eco: [llength $changed] nets routed again"
   foreach net $changed {
