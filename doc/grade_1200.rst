@@ -213,43 +213,20 @@ share on g05's final database.
 ECO stage
 =========
 
-The grade's ECO stage (``flow/penpont_mkr_1200/eco.tcl``) runs the common
-ECO stage of release 1.0 (routed parasitics, SLVT for the drivers of slow
-nets, flavour swaps for setup and hold) and then repairs slew that a flavour
-swap cannot. A net that still has a load over the slew limit at either
-corner gets a second buffer (BUFx12f in SLVT) at the centre of the far half
-of its loads, counted by distance from the driver. Only the new buffers are
-legalized, every other cell is locked, and only the changed nets lose their
-wiring before the detailed router runs. The stage stops on a router marker,
-on a missing marker report or on a changed net without wiring.
-
-In run g05 one net needed it. A placement buffer (``place3550``) drove 78
+The grade runs release 1.0's ECO stage (routed parasitics, SLVT for the
+drivers of slow nets, flavour swaps for setup and hold). In run g05 that left
+one net over the slew limit. A placement buffer (``place3550``) drove 78
 loads, and after the flavour swap it was already the largest SLVT buffer,
-while 13 of its loads had 320.5 to 326.4 ps of slew at FF against the
-Liberty limit of 320 ps. The stage put 39 of them behind a new buffer.
+while 13 of its loads had 320.5 to 326.4 ps of slew at FF against the Liberty
+limit of 320 ps.
 
-Checks of the grade
-===================
-
-The grade's own figures come from run g05 (``make signoff`` in a fresh
-clone, which builds and signs off all three releases) and its sign-off, by
-these checks.
-
-======================================= ===============================================
-figure                                  check
-======================================= ===============================================
-setup and hold slack, port budgets      slack, sdc and clocks checks of the sign-off
-insertion, gate arrivals, skew          ``scripts/clock_report.tcl`` at SS, TT and FF
-trunk rule tracks and branch delays     ``scripts/ndr_report.py``, clock report
-outline, pin order, utilization         goals ``die_area_um2`` and ``die_aspect``,
-                                        ``scripts/check_floorplan.tcl``
-IR drop, power                          ir and power checks of the sign-off
-SLVT share                              ``scripts/cell_share.tcl``
-idle-to-full ratio                      ``scripts/power_ratio.sh``
-trigger latency, frame period           goals ``bench_trigger_latency_cycles`` and
-                                        ``bench_frame_cycles``
-no spare cells                          structure and equiv checks of the sign-off
-======================================= ===============================================
+A block's own ECO file (``flow/BLOCK/eco.tcl``, which the Makefile runs in
+place of the common stage) was written to put the far half of such a net's
+loads behind a second buffer and to route only the changed nets again. Its
+router stopped each time on DRT-1231, a flip-flop's SE pin beside the new
+buffer without an access point (runs/README.rst, g06), so the file was taken
+out and the repair is open. The Makefile still runs such a file if a block
+has one.
 
 Results
 =======

@@ -25,8 +25,8 @@ Release 1.0's layout is in `doc/images/penpont_mkr_units.png` and release
 the period and every target but one slew limit: run g05 (`make signoff` in a
 fresh clone at `a086c63`) ended `SIGNOFF FAIL` with 27 checks passed, on
 `electrical` (13 loads of one net at 326 ps of slew at FF against 320 ps)
-and `record` (no recorded row yet). The grade's ECO stage of its own,
-which splits such a net, is open (see Release 1.2). Releases 1.0 and 1.1
+and `record` (no recorded row yet). The repair of that net is open (see
+Release 1.2), and both rows stand in `signoff/pending`. Releases 1.0 and 1.1
 were rebuilt in the same clone (r15, e07) with the same final netlists, DEF
 and SPEF as their releases.
 
@@ -148,18 +148,19 @@ for about a third of it.
 Open in release 1.2:
 
 - `electrical`: one placement buffer drives 78 loads, 13 of them over the
-  FF slew limit by up to 6.4 ps. The grade's ECO stage
-  (`flow/penpont_mkr_1200/eco.tcl`) splits such a net behind a second
-  buffer. In the clean checkout its router stopped with DRT-1231 (a pin
-  beside the new buffer without an access point); the stage now routes the
-  nets of the new buffer's neighbours again, and that run is not finished
-  (runs/README.rst, g06).
+  FF slew limit by up to 6.4 ps. An ECO stage of the grade's own split the
+  net behind a second buffer (commits `93e9ba6` to `e6684fd`), and its
+  router stopped three times: out of memory beside two release runs, then
+  twice with DRT-1231 on a flip-flop's SE pin beside the new buffer, once
+  with the neighbours' nets routed again and once with the buffer padded.
+  The flow keeps the common ECO stage, so `make signoff` rebuilds g05, and
+  the repair is open (runs/README.rst, g06). The next attempts are routing
+  the reported pin's net again, as the router's own advice for DRT-1231
+  goes, or a slew margin at FF in the route stage's repair.
 - `record`: `runs/signoff.csv` has no row of the grade until its
   `--record` run on the final database.
 - The grade's release run, the release runs of 1.0 and 1.1 on r15 and e07,
   and `make signoff` to its end have not been run.
-- The ECO stage's own stops (router marker, missing report, unrouted
-  changed net) have not been seen to fail on a bad input.
 
 ## Build and test
 
