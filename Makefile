@@ -28,7 +28,7 @@ CTS_INPUTS := $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/lib/cts.tcl $(BLOCK)/cloc
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/lib/route.tcl
 # a block's own ECO file runs the common ECO stage and then its own repairs
 ECO_SCRIPT := $(firstword $(wildcard $(BLOCK)/eco.tcl) flow/lib/eco.tcl)
-ECO_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl$(if $(wildcard $(BLOCK)/eco.tcl), $(BLOCK)/eco.tcl)
+ECO_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/eco.tcl flow/lib/extract.tcl$(if $(wildcard $(BLOCK)/eco.tcl), $(BLOCK)/eco.tcl $(wildcard $(BLOCK)/eco_reroute.txt))
 FINAL_INPUTS := $(BUILD)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
 
