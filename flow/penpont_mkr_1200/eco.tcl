@@ -109,8 +109,26 @@ if {[dict size $slow_nets] > 0} {
   }
   global_route -end_incremental
 
+  # The ECO's router reads a non-default rule's double spacing against the M2 followpins, which the full route had
+  # left as it was: in g07 all 59 markers after its first pass were clock nets under a rule (the trunk rule's and the
+  # tree's own root rule) against VDD or VSS, and it routed those clock nets again. The rules are taken off for this
+  # route and put back on after it, so that the clock nets keep their wiring; the nets routed here keep the kit's
+  # spacing to them.
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: [expr {[llength $ruled] / 2}] nets' non-default rules off for the route"
+
   file delete -force $out/5_eco_drc.rpt
   detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
   if {![file exists $out/5_eco_drc.rpt]} {
     error "eco: the router wrote no marker report"
   }
