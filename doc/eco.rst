@@ -112,7 +112,14 @@ database.
    (``runs/e04_route_other_nets.txt``). The stage cannot keep a given net
    out of that, and the router's log does not say which marker moved each
    net, so the ECO does not route only the nets that it touches. The next
-   ECO method must keep the wiring of the clock nets.
+   ECO method must keep the wiring of the clock nets. The 1200 grade's ECO
+   stage showed a likely cause (runs/README.rst, g07): an ECO route reads a
+   net's non-default rule, which the tree gives its root nets, as double
+   spacing against the M2 followpins, where the full route had left the
+   kit's spacing, and routes those clock nets again; e04's marker reports
+   were not kept, so this is not shown for release 1.1. The grade's ECO
+   stage takes the rules off for its route (doc/grade_1200.rst, section ECO
+   stage). Release 1.1 stays as released.
    The stage stops if the router leaves a marker, writes no marker report,
    or leaves a changed net with two pins or more without wiring. The old
    inputs of the remade read data registers keep their driver alone and

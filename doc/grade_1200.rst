@@ -220,13 +220,32 @@ loads, and after the flavour swap it was already the largest SLVT buffer,
 while 13 of its loads had 320.5 to 326.4 ps of slew at FF against the Liberty
 limit of 320 ps.
 
-A block's own ECO file (``flow/BLOCK/eco.tcl``, which the Makefile runs in
-place of the common stage) was written to put the far half of such a net's
-loads behind a second buffer and to route only the changed nets again. Its
-router stopped each time on DRT-1231, a flip-flop's SE pin beside the new
-buffer without an access point (runs/README.rst, g06), so the file was taken
-out and the repair is open. The Makefile still runs such a file if a block
-has one.
+The grade's own ECO file (``flow/penpont_mkr_1200/eco.tcl``, which the
+Makefile runs in place of the common stage) first runs the common stage and
+then repairs such a net: the far half of its loads, by distance from the
+driver, goes behind a second buffer (SLVT ``BUFx12f``) at their centre; only
+that buffer moves, with two free sites on either side; and only the changed
+nets lose their wiring and are routed again. Two further measures came from
+its runs (runs/README.rst, g06 and g07):
+
+* The router stopped with DRT-1231 on the SE pin of
+  ``u_window.odd_half[3]``, 48 um from the new buffer, on a net that the
+  stage had not touched. As the router's advice for DRT-1231 goes, that
+  pin's net loses its wiring too and is routed afresh. The pins are listed
+  in ``flow/penpont_mkr_1200/eco_reroute.txt``; with that entry, run g07's
+  router reached 0 markers in four passes.
+* In g07 every marker left after the router's first pass (59) was a clock
+  net under a non-default rule, the tree's root rule or the trunk rule,
+  against a VDD or VSS followpin on M2. The full route had left these
+  spacings as they were, and they meet the kit's spacing, but the ECO's
+  router reads them as markers against the rule's double spacing and routes
+  those clock nets again. The stage therefore takes the rules off the nets
+  for its detailed route and puts them back on after it, so that the clock
+  nets keep their wiring; the few nets routed in the ECO keep the kit's
+  spacing, not the rule's, to the clock nets.
+
+The stage stops if the router leaves a marker or writes no marker report, or
+if a changed net has no wiring.
 
 Results
 =======
