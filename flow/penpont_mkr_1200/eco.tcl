@@ -12,6 +12,72 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# the free place nearest an instance's present location, with pad free sites on either side, in a row of the
+# instance's height within 10 um; the instance takes the row's orientation
+proc place_free {block inst pad} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {10 * $dbu}]
+  set box [$inst getBBox]
+  set target_x [$box xMin]
+  set target_y [$box yMin]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > $target_x - 2 * $reach && [$other_box xMin] < $target_x + 2 * $reach &&
+        [$other_box yMax] > $target_y - 2 * $reach && [$other_box yMin] < $target_y + 2 * $reach} {
+      lappend taken [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set other_box [$blockage getBBox]
+    lappend taken [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    if {[$row_box yMax] - $y != $height || abs($y - $target_y) > $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set in_row [lmap t $taken {expr {[lindex $t 1] < $y + $height && [lindex $t 3] > $y ? $t : [continue]}}]
+    set first [expr {max([$row_box xMin] + $pad * $site,
+      [$row_box xMin] + (($target_x - $reach - [$row_box xMin]) / $site) * $site)}]
+    for {set x $first} {$x + $width + $pad * $site <= [$row_box xMax] && $x <= $target_x + $reach} {incr x $site} {
+      set cost [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$best ne {} && $cost >= [lindex $best 0]} {
+        continue
+      }
+      set low [expr {$x - $pad * $site}]
+      set high [expr {$x + $width + $pad * $site}]
+      set free 1
+      foreach t $in_row {
+        if {[lindex $t 0] < $high && [lindex $t 2] > $low} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $cost $x $y [$row getOrient]]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no free place within 10 um for [$inst getName]"
+  }
+  lassign $best cost x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "eco: [$inst getName] placed at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient,\
+    [expr {double($cost) / $dbu}] um from its target"
+}
+
 set slow_nets {}
 foreach line [split [capture {report_check_types -max_slew -violators}] "\n"] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
@@ -27,12 +93,6 @@ foreach line [split [capture {report_check_types -max_slew -violators}] "\n"] {
 puts "eco: [dict size $slow_nets] nets over the slew limit"
 
 if {[dict size $slow_nets] > 0} {
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
-    }
-  }
   remove_fillers
   global_route -start_incremental
 
@@ -64,20 +124,14 @@ if {[dict size $slow_nets] > 0} {
     lappend changed $net $new_net
   }
 
-  # Only the new buffers move, each with two free sites on either side, which keeps their pins clear of the
-  # neighbours' pins and wiring on M1 and M2.
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
+  # Each new buffer goes to the free place nearest its loads' centre that leaves two free sites on either side,
+  # which keeps its pins clear of the neighbours' pins and wiring on M1 and M2; no other cell moves. With every
+  # other cell locked, detailed_placement left the buffer of g06 and g07 where insert_buffer had put it, on top of a
+  # flip-flop (DPL-0005 in the placement check), so the stage places it itself.
+  set new_buffers [lmap inst [$block getInsts] {expr {[string match slew_split* [$inst getName]] ? $inst : [continue]}}]
+  foreach buffer $new_buffers {
+    place_free $block $buffer 2
   }
-  set new_buffers [lmap inst [$block getInsts] {expr {[string match slew_split* [$inst getName]] ? [$inst getName] : [continue]}}]
-  set_placement_padding -instances [get_cells $new_buffers] -left 2 -right 2
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  # The padding only keeps the sites beside the new buffers free while it is placed; left on, fill beside it failed
-  # the final placement check (DPL-0033, one padding and one overlap failure, g07).
-  set_placement_padding -instances [get_cells $new_buffers] -left 0 -right 0
   check_placement
   # An ECO's detailed route on this routed block stopped with DRT-1231 (a pin without access point) on nets that it
   # had not touched (g06: the SE pin of u_window.odd_half[3], 48 um from the new buffer). Those nets lose their
