@@ -223,10 +223,17 @@ limit of 320 ps.
 The grade's own ECO file (``flow/penpont_mkr_1200/eco.tcl``, which the
 Makefile runs in place of the common stage) first runs the common stage and
 then repairs such a net: the far half of its loads, by distance from the
-driver, goes behind a second buffer (SLVT ``BUFx12f``) at their centre; only
-that buffer moves, with two free sites on either side; and only the changed
-nets lose their wiring and are routed again. Two further measures came from
-its runs (runs/README.rst, g06 and g07):
+driver, goes behind a second buffer (SLVT ``BUFx12f``); the stage puts that
+buffer at the free place nearest their centre that leaves two free sites on
+either side, and no other cell moves; and only the changed nets lose their
+wiring and are routed again. Three further measures came from its runs
+(runs/README.rst, g06 to g08):
+
+* With every other cell locked, ``detailed_placement`` had left the buffer
+  where ``insert_buffer`` put it, over the flip-flop
+  ``u_fft.stage6_delayed_im[20]``, in g06 and g07. The placement check
+  found it in g08's first ECO stage, and the stage now places the buffer
+  itself and checks the placement before routing.
 
 * The router stopped with DRT-1231 on the SE pin of
   ``u_window.odd_half[3]``, 48 um from the new buffer, on a net that the
