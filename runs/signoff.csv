@@ -29,3 +29,19 @@ penpont_mkr-edge,setup_slack_ns,0.019496
 penpont_mkr-edge,synth_cells,62120
 penpont_mkr-edge,timed_endpoints,43784
 penpont_mkr-edge,wire_length_um,331182
+penpont_mkr_1200,bench_frame_cycles,255.9
+penpont_mkr_1200,bench_trigger_latency_cycles,295
+penpont_mkr_1200,cell_area_um2,9514.18
+penpont_mkr_1200,core_area_um2,22737.8
+penpont_mkr_1200,die_area_um2,24361.4
+penpont_mkr_1200,die_aspect,1.5
+penpont_mkr_1200,excepted_endpoints,3144
+penpont_mkr_1200,exceptions,80
+penpont_mkr_1200,hold_slack_ns,0.006784
+penpont_mkr_1200,max_delays_ns,15.6833
+penpont_mkr_1200,period_ns,0.8333
+penpont_mkr_1200,power_mw,63.9372
+penpont_mkr_1200,setup_slack_ns,0.013753
+penpont_mkr_1200,synth_cells,62072
+penpont_mkr_1200,timed_endpoints,43828
+penpont_mkr_1200,wire_length_um,328974
