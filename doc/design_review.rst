@@ -565,6 +565,9 @@ The plan of the 1200 speed grade (Penpont-MKR architecture note, section
 Speed grade 1200) and a draft of its limits were given to one reviewer who
 had no part in them, with the requirements. The plan and the limits were
 then fixed as the table says. Run g05 is the grade's full build and sign-off.
+Run g08 rebuilt it in a fresh clone, byte for byte the same up to the routed
+database, with the ECO stage's slew repair, and its sign-off passed; every
+check cited at g05 below passed in g08 too.
 
 .. list-table::
    :header-rows: 1

@@ -257,27 +257,41 @@ if a changed net has no wiring.
 Results
 =======
 
-Run g05 built the grade in a fresh clone (commit ``a086c63``) and its
-sign-off ended ``SIGNOFF FAIL`` with 27 checks passed. It failed
-``electrical`` on one net over the FF slew limit (section ECO stage) and
-``record``, for which the grade's ``--record`` run is still to come. The
-figures below are g05's. The grade is not signed off.
+Run g08 built all three releases in a fresh clone with an empty build folder
+(``make signoff THREADS=12``, at ``4a2a8f6``, and after the grade's ECO stage
+stopped on its placement check, again at ``3631be7``). The grade's sign-off
+ended ``SIGNOFF PASS`` with 28 checks passed and wrote its row to
+``runs/signoff.csv``; every own script in ``scripts/signoff.sh`` passed. Up to
+the routed database g08 is g05 byte for byte (``4_cts.odb`` and
+``5_route.odb`` have the same md5), so the table differs from g05's only
+where the ECO's one buffer reaches.
 
 =================================== ======================== ===================================
-figure                              limit                    g05
+figure                              limit                    g08
 =================================== ======================== ===================================
-setup slack, worst                  no violation             +13.7 ps (func, SS)
-hold slack, worst                   no violation             +6.8 ps (FF)
+setup slack, worst                  no violation             +13.8 ps (func, SS)
+hold slack, worst                   no violation             +6.8 ps (FF; TT +13.3, SS +21.3)
+slew, worst                         320 ps                   316.6 ps at FF (g05: 326.4)
 gates root, A, F, T at SS           120 ps                   31.6, 85.0, 90.8, 91.0 ps
-latest clk_rf leaf at SS            350 ps                   304.6 ps
-skew, clk_rf at SS, TT, FF          80 ps                    50.2, 41.7, 36.6 ps
+latest clk_rf leaf at SS, TT, FF    350 ps                   304.7, 226.5, 183.2 ps
+skew, clk_rf at SS, TT, FF          80 ps                    50.1, 41.7, 36.6 ps
 skew at SS, acq, dig, mem, pclk     80 ps                    20.0, 16.9, 61.7, 9.1 ps
-static IR drop                      3%                       2.65%
-SLVT share                          35%                      0.2% (113 of 66,841 cells)
-idle to full standard-cell power    15%                      4.08% (1.677 against 41.095 mW)
+static IR drop                      3%                       2.65% (VSS), 2.41% (VDD)
+SLVT share                          35%                      0.2% (114 of 66,842 cells)
+idle to full standard-cell power    15%                      4.08% (1.677 against 41.089 mW)
+sustained full load, block          reported                 78.7 mW (37.6 memories, estimate)
+workload average power              reported                 63.9 mW (48.0 memories, estimate)
 starting utilization, die           54%, 26,000 um2          54.5%, 24,361 um2, aspect 1.500
 trigger latency, frame period       295 (300), 256 cycles    295, 255.9
 =================================== ======================== ===================================
+
+The ECO stage split ``net3550`` (39 of 78 loads behind ``slew_split8173``,
+placed 0.54 um from their centre), and its detailed route went from 42
+markers to none in two passes. ``scripts/route_diff.py`` between the routed
+and the ECO database finds 3 nets with new wiring: ``net3550``, the new net
+and ``net491`` (the listed SE net); every clock net kept its wiring
+(``runs/g08_eco_route_diff.txt``), and the rule report is g05's line for line
+(``runs/g08_ndr_report.txt``).
 
 Against release 1.0 (run r12) the trunk rule took the branch delays down by
 2.9 ps to gate F and 7.3 ps to gate T, whose branch runs 77 um on M6. It
