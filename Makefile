@@ -7,7 +7,8 @@ THREADS ?= 8
 export DESIGN BUILD THREADS
 
 BLOCK := flow/$(DESIGN)
-# a block folder with a design description of its own (the 1200 grade) builds release 1.1's patched sources
+# a block folder with a design description of its own (the 1200 grade, the wide derivative) builds release 1.1's
+# patched sources
 DESIGN_JSON := $(firstword $(wildcard $(BLOCK)/design.json) design.json)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -17,7 +18,8 @@ export RTL_FILES
 
 TOP := penpont_mkr
 EDGE := build/penpont_mkr_edge
-SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+# the constraints that the block's setup names; the wide derivative takes release 1.0's
+SDC := $(shell sed -n 's/^set sdc_\(func\|shift\) \(.*\)$$/\2/p' $(BLOCK)/setup.tcl)
 LOAD := flow/lib/load.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
 
 SYNTH_INPUTS := $(RTL_FILES) $(wildcard models/macros/*.sv) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
@@ -32,10 +34,15 @@ ECO_INPUTS := $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/lib/eco.tcl flow/lib/extr
 FINAL_INPUTS := $(BUILD)/5_eco.odb $(LOAD) $(SDC) flow/lib/final.tcl flow/lib/gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(LOAD) $(SDC) flow/lib/views.tcl
 
-# the 1200 grade's block files start from release 1.0's
+# the 1200 grade's block files start from release 1.0's, and the wide derivative's clock files take its procedures
 ifneq ($(DESIGN),penpont_mkr)
-SHARED_BLOCK := flow/penpont_mkr/floorplan.tcl flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl
 $(BUILD)/1_synth.hash: $(EDGE)/src/applied
+endif
+ifeq ($(DESIGN),penpont_mkr_1200)
+SHARED_BLOCK := flow/penpont_mkr/floorplan.tcl flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl
+endif
+ifeq ($(DESIGN),penpont_mkr_wide)
+SHARED_BLOCK := flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl
 endif
 
 OPENROAD := openroad -no_init -exit
@@ -60,12 +67,15 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
-signoff: grade views edge
+signoff: grade wide views edge
 	bash scripts/signoff.sh
-# The 1200 grade in a make of its own; BUILD and RTL_FILES of this one are exported and would win over its defaults.
-.PHONY: grade
+# The 1200 grade and the wide derivative in a make of their own; BUILD and RTL_FILES of this one are exported and
+# would win over their defaults.
+.PHONY: grade wide
 grade: edge-src
 	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_1200 views
+wide: edge-src
+	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_wide views
 views: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib
 
 HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 5_eco.hash 6_final.hash 6_views.hash)

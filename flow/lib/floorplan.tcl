@@ -27,7 +27,22 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_target * $core_aspect)}]
-set core_height [expr {round($core_height / $row_height / 8) * 8 * $row_height}]
+if {[info exists core_rows_nearest] && $core_rows_nearest} {
+  # the row count whose core comes nearest the utilization, of the two around the exact height
+  set rows [expr {int($core_height / $row_height)}]
+  set best ""
+  foreach count [list $rows [expr {$rows + 1}]] {
+    set height [expr {$count * $row_height}]
+    set width [expr {round($height / $core_aspect / $site_width) * $site_width}]
+    set error [expr {abs(($cell_area + $macro_area) / ($height * $width) - $core_utilization)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $height]
+    }
+  }
+  set core_height [lindex $best 1]
+} else {
+  set core_height [expr {round($core_height / $row_height / 8) * 8 * $row_height}]
+}
 set core_width [expr {$core_height / $core_aspect}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 
