@@ -42,7 +42,7 @@ ifeq ($(DESIGN),penpont_mkr_1200)
 SHARED_BLOCK := flow/penpont_mkr/floorplan.tcl flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl
 endif
 ifeq ($(DESIGN),penpont_mkr_wide)
-SHARED_BLOCK := flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl
+SHARED_BLOCK := flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl scripts/pin_order.tcl tests/pin_order/penpont_mkr.txt
 endif
 
 OPENROAD := openroad -no_init -exit
@@ -113,6 +113,16 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 
 $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib &: $(BUILD)/6_views.hash
 	$(call timed,views,for view in lef ss ff; do VIEW=$$view $(OPENROAD) flow/lib/views.tcl > $(BUILD)/6_views_$$view.log 2>&1; done)
+
+# The wide derivative's ECO stage routes only the nets that it changes, with the non-default rules on; the nets
+# whose wiring changed are counted, and a clock net among them fails the stage.
+ifeq ($(DESIGN),penpont_mkr_wide)
+views: $(BUILD)/5_eco_route_diff.txt
+endif
+$(BUILD)/5_eco_route_diff.txt: $(BUILD)/5_eco.odb $(BUILD)/5_route.odb scripts/route_diff.py
+	BEFORE=$(BUILD)/5_route.odb AFTER=$(BUILD)/5_eco.odb LIST=$(BUILD)/5_eco_route_nets.txt CLOCKS="clk_rf clk_acq clk_dig clk_mem pclk" \
+	  openroad -python -exit scripts/route_diff.py > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # timing of a stored stage in one mode; an SDC name that matches nothing fails it
 $(BUILD)/%.func.rpt $(BUILD)/%.shift.rpt: $(BUILD)/%.odb $(LOAD) $(SDC) flow/lib/report.tcl

@@ -36,8 +36,8 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# utilization at the floorplan, within 1.5 points of the specification's 54% (the core height is rounded to whole groups
-# of 8 rows)
+# utilization at the floorplan, within 1.5 points of the specification's 54% (the core height is rounded to whole rows or
+# groups of 8 rows)
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -64,10 +64,12 @@ if {$synth_area eq "NULL"} {
     [expr {100 * $core_utilization}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 }
 
-# aspect
+# aspect, width over height, against the design's own setup
+set aspect [expr {1.0 / $core_aspect}]
 foreach {name box} [list core $core die $die] {
   set ratio [expr {double([$box dx]) / [$box dy]}]
-  result aspect_$name [expr {abs($ratio - 1.5) < 0.005}] [format "%.3f x %.3f um, %.4f:1" [um [$box dx]] [um [$box dy]] $ratio]
+  result aspect_$name [expr {abs($ratio - $aspect) < 0.005}] \
+    [format "%.3f x %.3f um, %.4f:1 against %.4f:1" [um [$box dx]] [um [$box dy]] $ratio $aspect]
 }
 
 # die area against the bound of the design's limits

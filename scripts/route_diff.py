@@ -4,8 +4,9 @@ shape for shape, the nets whose wiring changed, and the nets that are new or gon
 wire segments (layer and rectangle) and vias (name and place), so that the same geometry written in another order
 counts as the same.
 
-usage: openroad -python -exit scripts/route_diff.py   with BEFORE=a.odb AFTER=b.odb [LIST=changed.txt]
-LIST, if given, receives the names of the nets whose wiring changed or is new."""
+usage: openroad -python -exit scripts/route_diff.py   with BEFORE=a.odb AFTER=b.odb [LIST=changed.txt] [CLOCKS=ports]
+LIST, if given, receives the names of the nets whose wiring changed or is new. CLOCKS, if given, names the clock
+ports (separated by spaces), and the run fails if a net of their clock networks in AFTER changed its wiring."""
 import os
 import sys
 
@@ -17,13 +18,44 @@ def fail(message):
     sys.exit(1)
 
 
-def wiring(path):
+def read_block(path):
     if not os.path.exists(path):
         fail(f"no database {path}")
     database = odb.dbDatabase.create()
     if odb.read_db(database, path) is None:
         fail(f"{path} cannot be read")
-    block = database.getChip().getBlock()
+    return database.getChip().getBlock()
+
+
+def clock_nets(block, ports):
+    """Nets from the clock ports through buffers, inverters and clock gates, up to the sequential cells and macros."""
+    passing = {"Y": ("BUF", "HB", "INV"), "GCLK": ("ICG",)}
+    found = set()
+    queue = []
+    for port in ports:
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            fail(f"no clock port {port}")
+        queue.append(bterm.getNet())
+    while queue:
+        net = queue.pop()
+        if net.getName() in found:
+            continue
+        found.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            for output, prefixes in passing.items():
+                if master.startswith(prefixes):
+                    out = inst.findITerm(output)
+                    if out is not None and out.getNet() is not None:
+                        queue.append(out.getNet())
+    return found
+
+
+def wiring(block, path):
     nets = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
@@ -50,8 +82,9 @@ def wiring(path):
     return nets
 
 
-before = wiring(os.environ.get("BEFORE", ""))
-after = wiring(os.environ.get("AFTER", ""))
+before = wiring(read_block(os.environ.get("BEFORE", "")), os.environ.get("BEFORE"))
+after_block = read_block(os.environ.get("AFTER", ""))
+after = wiring(after_block, os.environ.get("AFTER"))
 same = [name for name in after if name in before and after[name] == before[name]]
 changed = sorted(name for name in after if name in before and after[name] != before[name])
 added = sorted(name for name in after if name not in before)
@@ -65,3 +98,11 @@ print(f"route diff: {len(added)} new nets ({len(routed_added)} of them routed), 
 if os.environ.get("LIST"):
     with open(os.environ["LIST"], "w") as handle:
         handle.write("".join(f"{name}\n" for name in changed + added))
+if os.environ.get("CLOCKS"):
+    clocks = clock_nets(after_block, os.environ["CLOCKS"].split())
+    moved = sorted(name for name in clocks if name in changed or name in added or name in gone)
+    print(f"route diff: {len(clocks)} clock nets, {len(moved)} of them with changed or new wiring")
+    for name in moved:
+        print(f"route diff: clock net {name} changed")
+    if moved:
+        sys.exit(1)

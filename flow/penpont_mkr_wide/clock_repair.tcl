@@ -1,0 +1,1 @@
+source flow/penpont_mkr/clock_repair.tcl
