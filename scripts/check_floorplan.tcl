@@ -117,15 +117,18 @@ proc macros_of {master} {
   return [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
     [lmap inst $macros {expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}}]]
 }
+# a macro is on an edge when it stands flush with it, or inside it by less than the 48 nm grid of its origin
+set macro_grid [[$tech findLayer M4] getPitch]
 proc at {inst side} {
-  global core
+  global core macro_grid
   set box [$inst getBBox]
   switch $side {
-    west {return [expr {[$box xMin] == [$core xMin]}]}
-    east {return [expr {[$box xMax] == [$core xMax]}]}
-    south {return [expr {[$box yMin] == [$core yMin]}]}
-    north {return [expr {[$box yMax] == [$core yMax]}]}
+    west {set gap [expr {[$box xMin] - [$core xMin]}]}
+    east {set gap [expr {[$core xMax] - [$box xMax]}]}
+    south {set gap [expr {[$box yMin] - [$core yMin]}]}
+    north {set gap [expr {[$core yMax] - [$box yMax]}]}
   }
+  return [expr {$gap >= 0 && $gap < $macro_grid}]
 }
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]

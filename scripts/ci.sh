@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # every landing: model, unit benches, the sign-off function group, the release 1.1 and 1200 grade benches, the flow
-# of release 1.0 and of the 1200 grade through placement and the early sign-off of both placed databases
+# of release 1.0, the 1200 grade and the wide derivative through placement and the early sign-off of each placed
+# database. The wide derivative's sources and bench are release 1.1's, so its design and bench checks are those of
+# release 1.1 and only its lock is checked here.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +10,7 @@ cd "$(dirname "$0")/.."
 unset BUILD RTL_FILES DESIGN
 
 threads="${THREADS:-8}"
-half=$(( threads > 1 ? threads / 2 : 1 ))
+third=$(( threads > 2 ? threads / 3 : 1 ))
 passed=0
 failed=0
 failures=()
@@ -40,8 +42,10 @@ step "sign-off lock, design and bench of release 1.1" \
   signoff run signoff/penpont_mkr_edge.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_edge
 step "sign-off lock, design and bench of the 1200 grade" \
   signoff run signoff/penpont_mkr_1200.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_1200
+step "sign-off lock of the wide derivative" \
+  signoff run signoff/penpont_mkr_wide.toml --only lock -j "$threads" --out build/signoff/ci_wide
 
-# both placements side by side, each with half of the threads
+# the three placements side by side, each with a third of the threads
 placed() {
   local job=$1 log=$2 status
   wait "$job"
@@ -50,21 +54,28 @@ placed() {
   return $status
 }
 mkdir -p build
-make place THREADS="$half" > build/ci_place.log 2>&1 &
+make place THREADS="$third" > build/ci_place.log 2>&1 &
 release_place=$!
-make DESIGN=penpont_mkr_1200 place THREADS="$half" > build/ci_place_1200.log 2>&1 &
+make DESIGN=penpont_mkr_1200 place THREADS="$third" > build/ci_place_1200.log 2>&1 &
 grade_place=$!
+make DESIGN=penpont_mkr_wide place THREADS="$third" > build/ci_place_wide.log 2>&1 &
+wide_place=$!
 step "flow through global placement and floorplan check" placed $release_place build/ci_place.log
 step "flow of the 1200 grade through global placement and floorplan check" placed $grade_place build/ci_place_1200.log
+step "flow of the wide derivative through global placement and floorplan check" placed $wide_place build/ci_place_wide.log
 
 step "early sign-off of the placed database" \
   signoff run signoff/penpont_mkr.toml --early build/penpont_mkr/3_place.odb -j "$threads"
 step "early sign-off of the 1200 grade's placed database" \
   signoff run signoff/penpont_mkr_1200.toml --early build/penpont_mkr_1200/3_place.odb -j "$threads"
+step "early sign-off of the wide derivative's placed database" \
+  signoff run signoff/penpont_mkr_wide.toml --early build/penpont_mkr_wide/3_place.odb -j "$threads"
 step "SLVT share and utilization at placement" \
   env DB=build/penpont_mkr/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
 step "SLVT share and utilization of the 1200 grade at placement" \
   env DESIGN=penpont_mkr_1200 DB=build/penpont_mkr_1200/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
+step "SLVT share and utilization of the wide derivative at placement" \
+  env DESIGN=penpont_mkr_wide DB=build/penpont_mkr_wide/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"

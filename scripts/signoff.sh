@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-# The three releases run side by side, each with half of the threads and a log of its own; their counts are
+# The four designs run side by side, each with a quarter of the threads and a log of its own; their counts are
 # added at the end.
 release_1_0() {
 step "sign-off of release 1.0, every group in both modes" signoff run signoff/penpont_mkr.toml -D build="$build" -j "$threads"
@@ -46,7 +46,8 @@ step "idle-to-full standard-cell power ratio" bash scripts/power_ratio.sh "$buil
 release_1_1() {
 edge="${EDGE:-build/penpont_mkr_edge}"
 # Released runs compare their figures with the rows that runs/signoff.csv holds: release 1.0's from r12, release
-# 1.1's from e04. Only the grade's run records, so no two runs write that file at once.
+# 1.1's from e04 and the 1200 grade's from g08. Only the wide derivative's run records, so no two runs write that
+# file at once.
 step "sign-off of release 1.1, every group in both modes" \
   signoff run signoff/penpont_mkr_edge.toml -D build="$edge" -j "$threads"
 step "reference model of release 1.1" bash -c "cd $edge/src && python3 model/check_model.py"
@@ -66,7 +67,7 @@ step "idle-to-full standard-cell power ratio of release 1.1" env POWER_BUILD=bui
 grade_1200() {
 grade="${GRADE:-build/penpont_mkr_1200}"
 step "sign-off of the 1200 grade, every group in both modes" \
-  signoff run signoff/penpont_mkr_1200.toml -D build="$grade" -j "$threads" --record
+  signoff run signoff/penpont_mkr_1200.toml -D build="$grade" -j "$threads"
 
 # The grade's RTL is release 1.1's, so this simulates the same files as the release 1.1 step. They are taken from the
 # grade's design description, which a later patch of the grade's own would change.
@@ -92,10 +93,41 @@ step "floorplan check of the 1200 grade's final database" env DESIGN=penpont_mkr
   CHECK_DB="$grade/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
 }
 
+# the wide derivative, a new layout of release 1.1's sources in a 2:1 outline
+wide_derivative() {
+wide="${WIDE:-build/penpont_mkr_wide}"
+step "sign-off of the wide derivative, every group in both modes" \
+  signoff run signoff/penpont_mkr_wide.toml -D build="$wide" -j "$threads" --record
+
+wide_reset_sim() {
+  local files
+  files=$(python3 -c 'import json; print(" ".join(json.load(open("flow/penpont_mkr_wide/design.json"))["files"]))') \
+    && [ -n "$files" ] || { echo "no RTL files in flow/penpont_mkr_wide/design.json"; return 1; }
+  # shellcheck disable=SC2086
+  BUILD_DIR="$PWD/build/reset_sim_wide" bash scripts/reset_sim.sh $files
+}
+step "four-state reset simulation of the wide derivative (release 1.1's RTL)" wide_reset_sim
+step "scan shift through every chain of the wide derivative's routed netlist" \
+  env DESIGN=penpont_mkr_wide SCAN_BUILD=build/scan_shift_wide bash scripts/scan_shift.sh "$wide/6_final.odb"
+for corner in ss tt ff; do
+  step "clock report of the wide derivative at $corner" env DESIGN=penpont_mkr_wide DB="$wide/6_final.odb" CORNER=$corner \
+    SPEF="$wide/6_final.spef" openroad -no_splash -exit scripts/clock_report.tcl
+done
+step "SLVT share and utilization of the wide derivative" \
+  env DESIGN=penpont_mkr_wide DB="$wide/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
+step "idle-to-full standard-cell power ratio of the wide derivative" env DESIGN=penpont_mkr_wide \
+  POWER_BUILD=build/power_ratio_wide bash scripts/power_ratio.sh "$wide/6_final.v" "$wide/6_final.spef"
+step "floorplan check of the wide derivative's final database" env DESIGN=penpont_mkr_wide BUILD="$wide" \
+  CHECK_DB="$wide/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+step "trunk rule of the wide derivative" env DB="$wide/6_final.odb" openroad -python -exit scripts/ndr_report.py
+step "cross-block paths of the wide derivative" env DESIGN=penpont_mkr_wide DB="$wide/6_final.odb" \
+  SPEF="$wide/6_final.spef" openroad -no_splash -exit scripts/cross_paths.tcl
+}
+
 logs=build/signoff_logs
 mkdir -p "$logs"
-threads=$(( (threads + 1) / 2 ))
-for group in release_1_0 release_1_1 grade_1200; do
+threads=$(( (threads + 3) / 4 ))
+for group in release_1_0 release_1_1 grade_1200 wide_derivative; do
   rm -f "$logs/$group.count" "$logs/$group.failures"
   (
     "$group"
@@ -104,7 +136,7 @@ for group in release_1_0 release_1_1 grade_1200; do
   ) > "$logs/$group.log" 2>&1 &
 done
 wait
-for group in release_1_0 release_1_1 grade_1200; do
+for group in release_1_0 release_1_1 grade_1200 wide_derivative; do
   cat "$logs/$group.log"
   if [ ! -s "$logs/$group.count" ]; then
     failed=$((failed + 1))

@@ -1,9 +1,11 @@
 source flow/penpont_mkr/clock.tcl
 
-# Each regional gate keeps the share of the logic span (west macro column to record banks) at which release 1.0
-# placed it, at the west side of its region, so the branches stretch with the span and no more. Gate T then stands
-# about 100 um from its branch buffer, where one BUFx16f stage with the trunk rule is expected near 95 ps.
-set rf_gate_span_share {root 0.0 A 0.17 F 0.46 T 0.61}
+# Gates A and F keep the share of the logic span (west macro column to record banks) at which release 1.0 placed
+# them, at the west side of their regions. At that share gate T stood 99 um from its branch buffer and reached
+# 106.4 ps at the trial tree stage (placement estimate at SS), past the 105 ps at which the plan moves it. A BUFx24
+# on the branch made it later (109.9 ps), since the wire dominates and the larger input slows the root gate. At 0.52
+# of the span, 14 um further west, it reached 102.2 ps and the latest leaf came 11.7 ps earlier.
+set rf_gate_span_share {root 0.0 A 0.17 F 0.46 T 0.52}
 
 proc logic_span {} {
   set block [ord::get_db_block]

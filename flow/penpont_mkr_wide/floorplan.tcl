@@ -19,10 +19,21 @@ proc macro_size {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# place_macro puts a macro's origin on the M4 track pitch, counted from the die's origin. Release 1.0's core height is
+# a whole number of eight-row groups, which keeps its north edge on that grid, while this core's row count does not,
+# so a macro's place is rounded down to the grid and a north macro stands inside the core by less than one pitch.
 proc put_macro {name x y orientation} {
   global core_x0 core_y0
-  place_macro -macro_name $name -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] -orientation $orientation
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+  set y [expr {(int(round(($core_y0 + $y) * $dbu)) / $pitch) * $pitch}]
+  place_macro -macro_name $name -location [list [expr {$core_x0 + $x}] [expr {double($y) / $dbu}]] -orientation $orientation
+  set inst [$block findInst $name]
+  if {[[$inst getBBox] yMax] > [[$block getCoreArea] yMax] || [[$inst getBBox] yMin] < [[$block getCoreArea] yMin]} {
+    error "$name placed outside the core rows"
+  }
+  $inst setPlacementStatus FIRM
 }
 
 # rows under a blockage are split, so that tapcell puts no endcap there
@@ -86,11 +97,25 @@ put_macro $delay32 [span_x 0.62] 0 MY
 set south_pins_x0 [expr {[span_x 0.62] + [lindex [macro_size $delay32] 0] + 4 * $macro_halo}]
 
 # north edge, twiddle tables above the first two multipliers
+# A twiddle table is 14.6 um wide against the 21.6 um pitch of the M7 supply straps, so it can stand between two
+# pairs, and it then draws its current along one M6 strap from the nearest M7 via. At the trial tree stage twiddle
+# table 0 stood so and dropped 4.4% on VSS against 2.6% in release 1.0. Each table's centre is therefore moved to
+# the nearest M7 pair, at most half a pitch from its share of the span.
 lassign [find_macros fakeram7_64x28 *] twiddle0 twiddle1
 lassign [macro_size $twiddle0] twiddle_width twiddle_height
-put_macro $twiddle0 [span_x 0.41] [expr {$core_height - $twiddle_height}] R0
-put_macro $twiddle1 [span_x 0.61] [expr {$core_height - $twiddle_height}] R0
-set north_pins_x0 [expr {[span_x 0.61] + $twiddle_width + 4 * $macro_halo}]
+# pdngen puts the first strap's centre at the M7 offset of 1.0 um, and its partner 1.088 um further east
+set m7_pair_offset [expr {1.0 + (0.544 + 0.544) / 2}]
+proc under_m7_pair {x} {
+  global twiddle_width m7_pair_offset pdn_m7_pitch
+  set centre [expr {$x + $twiddle_width / 2}]
+  set pair [expr {round(($centre - $m7_pair_offset) / $pdn_m7_pitch)}]
+  return [expr {$m7_pair_offset + $pair * $pdn_m7_pitch - $twiddle_width / 2}]
+}
+set twiddle0_x [under_m7_pair [span_x 0.41]]
+set twiddle1_x [under_m7_pair [span_x 0.61]]
+put_macro $twiddle0 $twiddle0_x [expr {$core_height - $twiddle_height}] R0
+put_macro $twiddle1 $twiddle1_x [expr {$core_height - $twiddle_height}] R0
+set north_pins_x0 [expr {$twiddle1_x + $twiddle_width + 4 * $macro_halo}]
 
 # The twiddle tables are 6 um tall, less than the M6 strap pitch, so the core height decides whether a strap crosses
 # them. At 107 um none did, and their supply pins were left unconnected (PSM-0069). The pitch is shortened so that
@@ -103,7 +128,7 @@ puts [format "floorplan: M6 strap pitch %.3f um, strap %d at %.3f um across the 
   [expr {$m6_offset + $m6_straps * $pdn_m6_pitch}]]
 set east_pins_x1 [expr {$bank_west - 4 * $macro_halo}]
 puts [format "floorplan: logic span %.2f um from x %.2f, delay lines at %.2f %.2f %.2f, twiddle tables at %.2f %.2f" \
-  $span $span_x0 [span_x 0.23] [span_x 0.44] [span_x 0.62] [span_x 0.41] [span_x 0.61]]
+  $span $span_x0 [span_x 0.23] [span_x 0.44] [span_x 0.62] $twiddle0_x $twiddle1_x]
 
 # narrow gaps between macros or to the core edge get no rows, so no cell is stranded where routing starves
 set narrow [expr {(2 * $macro_halo + 6.0) * $dbu}]

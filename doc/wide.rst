@@ -1,0 +1,217 @@
+===============
+Wide derivative
+===============
+
+The wide derivative is Penpont-MKR for a slot of 2:1 (width over height)
+beside the RF down-converter. It has the function of release 1.1 (the RF
+trigger edge mode), release 1.0's clocks, constraints and targets, and the
+same neighbours on the same sides, so its pin sides and the order of the pins
+along each side are release 1.0's. It is laid out afresh from synthesis to
+GDS, so it is a new layout and not an ECO.
+
+``make wide`` (``make DESIGN=penpont_mkr_wide views``) builds it into
+``build/penpont_mkr_wide`` from the block folder ``flow/penpont_mkr_wide``,
+whose design description lists release 1.1's patched sources. Its setup,
+floorplan and ECO files are its own, and its clock files take release 1.0's
+procedures and replace the placement of the regional gates. It is signed off
+with ``signoff/penpont_mkr_wide.toml``, which includes the specification's
+limits for the derivative (``signoff/penpont_mkr_wide.limits.toml``).
+Releases 1.0, 1.1 and 1.2 are built as before and do not change. The plan
+behind this section is the Penpont-MKR architecture note, section Wide
+derivative, and its review is in the design review, section Wide derivative.
+
+Against release 1.1
+===================
+
+=========================================== ===================== =====================
+item                                        release 1.1           wide derivative
+=========================================== ===================== =====================
+configuration                               ``penpont_mkr_edge``  ``penpont_mkr_wide``
+sources, bench, cases, model                release 1.0's with    the same
+                                            the edge patches
+clocks, port delays, modes, exceptions      release 1.0's SDC     the same files
+synthesis                                   release 1.0's at      the same; the netlist
+                                            941 ps                equals release 1.1's
+layout                                      ECO on release 1.0    laid out afresh
+die                                         191.16 x 127.44 um    223.02 x 111.51 um
+core                                        184.68 x 123.12 um    214.38 x 107.19 um
+core rows                                   456 (57 groups of 8)  397
+margins north and south, east and west      2.16, 3.24 um         2.16, 4.32 um
+pin sides and order                         release 1.0's         the same
+M6 strap pitch                              10.8 um               10.368 um
+clk_rf trunk and branch nets                plain wires           double spacing, M4
+                                                                  to M7
+regional gate T from its branch buffer      79 um                 85 um
+setup margin of the flow's repairs          0 ps                  5 ps
+insertion, gate, skew limits                350, 120, 80 ps       the same
+idle ratio, IR drop, SLVT, top layer        15%, 3%, 35%, M7      the same
+RF trigger latency, frame period            295 (300), 256        the same
+=========================================== ===================== =====================
+
+Outline
+=======
+
+The floorplan script sizes the core at 54% over the synthesized cells and the
+macros. The derivative's synthesis is release 1.1's netlist byte for byte
+(62,131 cells), which the floorplan counts as 8,153.2 um2 of cells and
+4,233.7 um2 of macros, so the core needs 22,939 um2. A 2:1 core of that area
+is 107.09 um high, 396.6 rows of 0.27 um. Release 1.0's rule rounds the
+height to whole groups of eight rows (2.16 um), which would move a 2:1 core
+by about 4% of its area, so the derivative takes whichever of the two row
+counts around the exact height comes nearer 54% (setting
+``core_rows_nearest``):
+
+====== ============= ========== ===========
+rows   core um       area um2   utilization
+====== ============= ========== ===========
+396    213.84 x 106.92 22,864   54.18%
+397    214.38 x 107.19 22,979   53.90%
+====== ============= ========== ===========
+
+With 397 rows and margins of 2.16 um north and south and 4.32 um east and
+west, core and die are both 2:1. The die is 223.02 x 111.51 um, 24,869 um2
+with an aspect of 2.000, against the limits of 25,500 um2 and 1.99 to 2.01.
+It is 31.9 um wider and 15.9 um lower than release 1.0's.
+
+A macro's origin is put on the 48 nm grid of the M4 tracks. Release 1.0's
+core is a whole number of eight-row groups high, which keeps its north edge
+on that grid. This core is not, so each north macro is rounded down onto the
+grid and stands 6 nm inside the core's north edge. The project's floorplan
+check counts a macro within one grid step of an edge as on it.
+
+Macros
+======
+
+The west macro column (overlap buffer north-west, window table south-west,
+both pins east) and the record banks (two pairs north-east and south-east,
+each facing its 20 um channel) are placed as in release 1.0. The logic lies
+between them in data-flow order: input and window, the FFT, then trace,
+alignment and records. That span is 152.58 um wide against release 1.0's
+122.88 um. Each FFT macro keeps the share of the span at which it stood in
+release 1.0, so the delay lines and twiddle tables spread with the longer
+butterfly rows and stay beside their stages.
+
+=================== ===== ================= ================= =================
+macro               share release 1.0 x um  from the share um placed at x um
+=================== ===== ================= ================= =================
+delay line 128      0.23  36.94             43.45             43.45
+delay line 64       0.44  62.79             75.50             75.50
+delay line 32       0.62  84.95             102.96            102.96
+twiddle table 0     0.41  59.10             70.92             80.63
+twiddle table 1     0.61  83.11             101.43            102.23
+=================== ===== ================= ================= =================
+
+Positions are from the core's south-west corner. A twiddle table is 14.63 um
+wide and the M7 supply straps stand 21.6 um apart, so a table can fall between
+two pairs of straps and then draws its current along one M6 strap from the
+nearest M7 via. At the trial tree stage twiddle table 0 stood so, and the IR
+estimate gave 4.4% on VSS there, against 2.6% for release 1.0's tree stage.
+Each table's centre is therefore moved to the nearest M7 pair, at most half
+a pitch from its share.
+
+The stacks fit the core height. The west column is 33.6 + 42.0 um of macros
+with 8 um of halo, which leaves 23.59 um for the I/Q pins. The banks are
+2 x 42.0 um with 8 um of halo, which leaves 15.19 um for the stream pins. The
+tallest delay line takes 31% of the height, and the twiddle tables 6 um.
+
+Pins
+====
+
+Each side keeps release 1.0's order, read from its committed table
+(``tests/pin_order/penpont_mkr.txt``). clk_rf and clk_mem stand on the
+centre line, pclk at the middle of the south window and clk_acq and clk_dig
+at a quarter and three quarters of the north window. The pins between two
+clock pins, or between a clock pin and a window's end, are spread evenly.
+
+====== ==== =============== ============== ======================
+side   pins window um       mean pitch um  release 1.0's window
+====== ==== =============== ============== ======================
+west   35   23.59           0.67           39.52
+east   69   15.19           0.22           31.12
+north  110  28.08           0.26           17.50
+south  101  35.90           0.36           24.21
+====== ==== =============== ============== ======================
+
+The closest pitch, 0.22 um on the east side, is over four M4 tracks.
+
+Power grid
+==========
+
+The grid is release 1.0's (M1 rails, M2 followpins, M5 straps at 5.4 um, M6
+at 10.8 um, M7 at 21.6 um as the supply pins, M5 at 1.08 um over every
+macro) but for the M6 pitch. The twiddle tables are 6 um tall, less than
+that pitch, so the core height decides whether an M6 strap crosses them. At
+107.19 um none did, and their supply pins were left unconnected (PSM-0069 in
+the first floorplan). The pitch is shortened to 10.368 um, so that strap 10
+runs across the middle of the north band.
+
+Clock plan
+==========
+
+The clk_rf trunk is release 1.0's star: the root gate beside the clk_rf pin
+drives one BUFx16f branch buffer for each regional gate, and each branch is
+one wire to its gate. Gate T stands 0.52 of the span from the west macro
+column, 14 um west of release 1.0's share (section Trial placement). The
+trunk and branch nets and the delay chains of the enable registers get a
+non-default rule of double spacing on the clock layers M4 to M7 only (flow
+setting ``rf_trunk_ndr``). The tree builder's own root rules have double
+spacing on every layer, and the clock repair sets them back to the kit's
+spacing on M1 to M3, where the 1200 grade's ECO router read them as markers
+against the M2 followpins and routed those clock nets again.
+
+Release 1.0's three branch stages at SS fit 19.2 ps plus 0.25 ps per um of
+wire (the design review, WD-2). Gate T at 0.52 of the span stands about
+85 um from its branch buffer, which gives about 40 ps for the branch and
+about 100 ps for the gate with plain wires. The trunk rule saved 7.3 ps over
+77 um of branch on the 1200 grade, which brings the estimate to about 92 ps.
+No branch gets a repeater.
+
+Two measures keep the trees within their skew. The split groups of the clock
+slew repair get a BUFx8 instead of a BUFx4, after a BUFx4 drove 30 um of wire
+to the south-east record bank's clock buffer. The clk_mem leaves are balanced
+as the clk_rf leaves are: a leaf that arrives more than 40 ps before the
+latest clk_mem sink gets a chain of delay buffers. The record banks' clock
+pins stand at the far ends of their columns, and in the trial tree stage
+clk_mem reached 88 to 93 ps of skew with the banks latest.
+
+Port and cross-block budgets
+============================
+
+The external delays are release 1.0's. Counted from the mean clock arrival
+of the port registers, less the setup uncertainty, the budgets inside the
+block are:
+
+=================================== ================================ ==========
+path                                budget                           ps
+=================================== ================================ ==========
+I/Q pins to first register          941 - 425 - 28.3                 487.7
+last register to RF trigger pins    941 - 520 - 28.3                 392.7
+record stream pins (clk_mem)        1250 - 625 - 37.5                587.5
+analog trigger pins (clk_acq)       1600 - 640 - 48.0                912.0
+digital trigger pins (clk_dig)      2000 - 800 - 60.0                1140.0
+=================================== ================================ ==========
+
+Every port register stands beside its pins. The longer core moves the trace
+unit further from the FFT's output and from the trigger pins, and those paths
+keep their pipeline registers. ``scripts/cross_paths.tcl`` times them at SS.
+
+IR drop
+=======
+
+The strap grid is release 1.0's but for the M6 pitch, so the drop is expected
+near release 1.0's 2.61% (VSS, run r12). ``scripts/ir_estimate.tcl``, which
+is calibrated on that figure, gives 2.61% on release 1.0's tree-stage
+database too, so the estimate at the tree stage stands for the sign-off
+figure.
+
+Trial placement
+===============
+
+The trials placed the derivative with its floorplan and took it through the
+tree stage, each with placement parasitics at SS. Their records are
+``runs/w01.rst`` to ``runs/w05.rst``.
+
+Results
+=======
+
+To be measured on the routed database.
