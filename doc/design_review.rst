@@ -685,3 +685,57 @@ useful-skew room and the hold repair count, and found them right.
      - ``scripts/ir_estimate.tcl`` on g04's tree-stage database; ir check
        of the grade's sign-off (run g05)
 
+
+Wide derivative review
+======================
+
+The plan of the wide derivative (Penpont-MKR architecture note, section Wide
+derivative) and a draft of its limits were given to one reviewer who had no
+part in them, with the requirements and release 1.0's floorplan, clock
+report and integration notes. The reviewer found the pin windows, macro
+stacks, port budgets and skew within their limits. The plan and the limits
+were then fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WD-1
+     - Release 1.0's floorplan rounds the core height to groups of eight rows
+       (2.16 um) and sets the east and west margins to 2.16 um over the core's
+       aspect. For 2:1 and 22,933 um2 of core, the height of 107.08 um rounds
+       to 108.00 um, a core of 216.00 x 108.00 um (53.1%) and a die of
+       224.64 x 112.32 um, 25,232 um2, over the draft bound of 25,000 um2.
+       With 2.16 um margins on every side the die aspect is 1.962.
+     - serious
+     - Margins of 2.16 um north and south and 4.32 um east and west, the
+       row count nearest 54% (flow setting ``core_rows_nearest``), and a
+       bound of 25,500 um2. Releases 1.0 to 1.2 keep their rule and outline.
+     - goals ``die_area_um2`` and ``die_aspect``; floorplan check at the
+       derivative's placement (trial w05: 397 rows, 53.9%, 223.02 x
+       111.51 um, 24,869 um2, 2.000)
+   * - WD-2
+     - Release 1.0's three branch stages at SS fit 19.2 ps plus 0.25 ps per
+       um of wire. Over 94 um one stage takes about 43 ps and two about
+       62 ps, so a repeater added when the estimate passes 105 ps brings gate
+       T to about 124 ps, over the 120 ps limit.
+     - serious
+     - No repeater on a branch. If the estimate passes 105 ps, gate T and its
+       enable register move west, or the branch gets a stronger driver.
+     - clock report at the trial tree stage and at sign-off (trials w01 to
+       w05: a BUFx24 on the branch made gate T later, 109.9 against
+       106.4 ps, and the move west brought it to 102.1 ps)
+   * - WD-3
+     - The floorplan check passed the core and die aspect only within 0.005
+       of 1.5, so a right 2:1 outline failed it.
+     - minor
+     - The check reads the aspect from the design's own setup, and the
+       margins keep core and die at the same aspect.
+     - floorplan check on the derivative's placement (w05, 26 passed) and on
+       release 1.0's placement with the derivative's setup, where both aspect
+       items fail (``runs/w01-w05.rst``)

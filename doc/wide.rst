@@ -55,11 +55,12 @@ The floorplan script sizes the core at 54% over the synthesized cells and the
 macros. The derivative's synthesis is release 1.1's netlist byte for byte
 (62,131 cells), which the floorplan counts as 8,153.2 um2 of cells and
 4,233.7 um2 of macros, so the core needs 22,939 um2. A 2:1 core of that area
-is 107.09 um high, 396.6 rows of 0.27 um. Release 1.0's rule rounds the
-height to whole groups of eight rows (2.16 um), which would move a 2:1 core
-by about 4% of its area, so the derivative takes whichever of the two row
-counts around the exact height comes nearer 54% (setting
-``core_rows_nearest``):
+is 107.09 um high, 396.6 rows of 0.27 um. The specification's limits take
+the row count nearest 54%, so the floorplan takes whichever of the two row
+counts around the exact height comes nearer (setting ``core_rows_nearest``).
+Release 1.0's rule of whole groups of eight rows (2.16 um) would give 400
+rows, 53.1% and a die of 224.64 x 112.32 um (25,232 um2), 1% under the area
+bound.
 
 ====== ============= ========== ===========
 rows   core um       area um2   utilization
@@ -94,20 +95,23 @@ butterfly rows and stay beside their stages.
 =================== ===== ================= ================= =================
 macro               share release 1.0 x um  from the share um placed at x um
 =================== ===== ================= ================= =================
-delay line 128      0.23  36.94             43.45             43.45
-delay line 64       0.44  62.79             75.50             75.50
-delay line 32       0.62  84.95             102.96            102.96
+delay line 128      0.23  36.94             43.45             40.56
+delay line 64       0.44  62.79             75.50             83.76
+delay line 32       0.62  84.95             102.96            106.50
 twiddle table 0     0.41  59.10             70.92             80.63
 twiddle table 1     0.61  83.11             101.43            102.23
 =================== ===== ================= ================= =================
 
-Positions are from the core's south-west corner. A twiddle table is 14.63 um
-wide and the M7 supply straps stand 21.6 um apart, so a table can fall between
-two pairs of straps and then draws its current along one M6 strap from the
-nearest M7 via. At the trial tree stage twiddle table 0 stood so, and the IR
-estimate gave 4.4% on VSS there, against 2.6% for release 1.0's tree stage.
-Each table's centre is therefore moved to the nearest M7 pair, at most half
-a pitch from its share.
+Positions are the macros' west edges from the core's south-west corner. The
+FFT macros are 6.08 to 14.63 um wide and the M7 supply straps stand in pairs
+21.6 um apart, so a macro can fall between two pairs and then draws its
+current along one M6 strap from the nearest M7 via. At the trial tree stage
+twiddle table 0 stood so, and the IR estimate gave 4.4% on VSS and 4.6% on
+VDD there, against 2.61% and 2.37% for release 1.0's tree stage. With the
+tables moved, delay lines 64 and 32 stood so and took the worst drop (2.71%
+on VDD). Each FFT macro's centre therefore goes to the M7 pair nearest its
+share, at most half a pitch (10.8 um) away. In release 1.0 every FFT macro
+stands under a pair.
 
 The stacks fit the core height. The west column is 33.6 + 42.0 um of macros
 with 8 um of halo, which leaves 23.59 um for the I/Q pins. The banks are
@@ -132,7 +136,8 @@ north  110  28.08           0.26           17.50
 south  101  35.90           0.36           24.21
 ====== ==== =============== ============== ======================
 
-The closest pitch, 0.22 um on the east side, is over four M4 tracks.
+The east side's mean pitch of 0.22 um is 4.6 M4 tracks. Pins are put on
+tracks, so neighbours stand at least four tracks (0.192 um) apart.
 
 Power grid
 ==========
@@ -160,19 +165,24 @@ spacing on M1 to M3, where the 1200 grade's ECO router read them as markers
 against the M2 followpins and routed those clock nets again.
 
 Release 1.0's three branch stages at SS fit 19.2 ps plus 0.25 ps per um of
-wire (the design review, WD-2). Gate T at 0.52 of the span stands about
-85 um from its branch buffer, which gives about 40 ps for the branch and
-about 100 ps for the gate with plain wires. The trunk rule saved 7.3 ps over
-77 um of branch on the 1200 grade, which brings the estimate to about 92 ps.
+wire (the design review, WD-2). Gate T's enable register stands at 0.52 of
+the span and the gate beside it, about 85 um from its branch buffer, which
+gives about 40 ps for the branch. At the tree stage with placement
+parasitics, where the rule's spacing is not seen, the gate measured 102.1 ps
+(trial w05), and the branch stage 39.7 ps. The trunk rule saved 7.3 ps over
+77 um of branch on the 1200 grade, so the routed gate is expected near 94 ps.
 No branch gets a repeater.
 
-Two measures keep the trees within their skew. The split groups of the clock
-slew repair get a BUFx8 instead of a BUFx4, after a BUFx4 drove 30 um of wire
-to the south-east record bank's clock buffer. The clk_mem leaves are balanced
-as the clk_rf leaves are: a leaf that arrives more than 40 ps before the
-latest clk_mem sink gets a chain of delay buffers. The record banks' clock
-pins stand at the far ends of their columns, and in the trial tree stage
-clk_mem reached 88 to 93 ps of skew with the banks latest.
+Two measures of the derivative's own clock repair file keep the trees within
+their skew, and release 1.0's procedures are not changed. The split groups of
+the clock slew repair get a BUFx8 instead of a BUFx4, after a BUFx4 drove
+30 um of wire to the south-east record bank's clock buffer. The clk_mem
+leaves are balanced as the clk_rf leaves are: a leaf (the registers of one
+leaf net, or a macro with its buffer) whose mean arrival is more than 40 ps
+before the latest clk_mem sink gets a chain of delay buffers. The record
+banks' clock pins stand at the far ends of their columns, and in two trial
+trees clk_mem reached 88 and 93 ps of skew with a bank latest. Run on the
+88 ps tree, the balance put 3 buffers on 2 leaves and left 43.6 ps.
 
 Port and cross-block budgets
 ============================
@@ -199,10 +209,11 @@ IR drop
 =======
 
 The strap grid is release 1.0's but for the M6 pitch, so the drop is expected
-near release 1.0's 2.61% (VSS, run r12). ``scripts/ir_estimate.tcl``, which
-is calibrated on that figure, gives 2.61% on release 1.0's tree-stage
-database too, so the estimate at the tree stage stands for the sign-off
-figure.
+near release 1.0's, 2.61% on VSS and 2.37% on VDD (run r12 sign-off).
+``scripts/ir_estimate.tcl`` is calibrated on the VSS figure, and on release
+1.0's tree-stage database it gives 2.61% on VSS and 2.37% on VDD, both
+rails as signed off, so the estimate at the tree stage stands for the
+sign-off figure on each rail.
 
 Trial placement
 ===============

@@ -82,40 +82,40 @@ put_macro $bank3 [expr {$core_width - $bank_width}] 0 R0
 # 1.0, so the delay lines and twiddle tables spread with the longer butterfly rows and stay beside their stages.
 set span_x0 [expr {max($overlap_width, $window_width)}]
 set span [expr {$bank_west - $span_x0}]
-proc span_x {share} {
-  global span_x0 span
-  return [expr {$span_x0 + $share * $span}]
+
+# The FFT macros are 6 to 15 um wide against the 21.6 um pitch of the M7 supply straps, so a macro can stand between
+# two pairs and then draws its current along one M6 strap from the nearest M7 via. At the trial tree stage twiddle
+# table 0 stood so and dropped 4.4% on VSS against 2.6% in release 1.0, and once the tables moved, the delay lines
+# 64 and 32 took the worst drop (2.71% on VDD). Each FFT macro's centre therefore goes to the M7 pair nearest its
+# share of the span, at most half a pitch away. pdngen puts the first strap's centre at the M7 offset of 1.0 um and
+# its partner 1.088 um further east.
+set m7_pair_offset [expr {1.0 + (0.544 + 0.544) / 2}]
+proc span_x {share name} {
+  global span_x0 span m7_pair_offset pdn_m7_pitch
+  set width [lindex [macro_size $name] 0]
+  set centre [expr {$span_x0 + $share * $span + $width / 2}]
+  set pair [expr {round(($centre - $m7_pair_offset) / $pdn_m7_pitch)}]
+  return [expr {$m7_pair_offset + $pair * $pdn_m7_pitch - $width / 2}]
 }
 
 # south edge, delay lines in pipeline order
 set delay128 [lsearch -inline -not [find_macros fakeregfile_128x64 *] $overlap]
 set delay64 [find_macros fakeregfile_64x64 *]
 set delay32 [find_macros fakeregfile_32x46 *]
-put_macro $delay128 [span_x 0.23] 0 MY
-put_macro $delay64 [span_x 0.44] 0 MY
-put_macro $delay32 [span_x 0.62] 0 MY
-set south_pins_x0 [expr {[span_x 0.62] + [lindex [macro_size $delay32] 0] + 4 * $macro_halo}]
+set delay_x {}
+foreach {name share} [list $delay128 0.23 $delay64 0.44 $delay32 0.62] {
+  lappend delay_x [span_x $share $name]
+  put_macro $name [lindex $delay_x end] 0 MY
+}
+set south_pins_x0 [expr {[lindex $delay_x end] + [lindex [macro_size $delay32] 0] + 4 * $macro_halo}]
 
 # north edge, twiddle tables above the first two multipliers
-# A twiddle table is 14.6 um wide against the 21.6 um pitch of the M7 supply straps, so it can stand between two
-# pairs, and it then draws its current along one M6 strap from the nearest M7 via. At the trial tree stage twiddle
-# table 0 stood so and dropped 4.4% on VSS against 2.6% in release 1.0. Each table's centre is therefore moved to
-# the nearest M7 pair, at most half a pitch from its share of the span.
 lassign [find_macros fakeram7_64x28 *] twiddle0 twiddle1
 lassign [macro_size $twiddle0] twiddle_width twiddle_height
-# pdngen puts the first strap's centre at the M7 offset of 1.0 um, and its partner 1.088 um further east
-set m7_pair_offset [expr {1.0 + (0.544 + 0.544) / 2}]
-proc under_m7_pair {x} {
-  global twiddle_width m7_pair_offset pdn_m7_pitch
-  set centre [expr {$x + $twiddle_width / 2}]
-  set pair [expr {round(($centre - $m7_pair_offset) / $pdn_m7_pitch)}]
-  return [expr {$m7_pair_offset + $pair * $pdn_m7_pitch - $twiddle_width / 2}]
-}
-set twiddle0_x [under_m7_pair [span_x 0.41]]
-set twiddle1_x [under_m7_pair [span_x 0.61]]
-put_macro $twiddle0 $twiddle0_x [expr {$core_height - $twiddle_height}] R0
-put_macro $twiddle1 $twiddle1_x [expr {$core_height - $twiddle_height}] R0
-set north_pins_x0 [expr {$twiddle1_x + $twiddle_width + 4 * $macro_halo}]
+set twiddle_x [list [span_x 0.41 $twiddle0] [span_x 0.61 $twiddle1]]
+put_macro $twiddle0 [lindex $twiddle_x 0] [expr {$core_height - $twiddle_height}] R0
+put_macro $twiddle1 [lindex $twiddle_x 1] [expr {$core_height - $twiddle_height}] R0
+set north_pins_x0 [expr {[lindex $twiddle_x 1] + $twiddle_width + 4 * $macro_halo}]
 
 # The twiddle tables are 6 um tall, less than the M6 strap pitch, so the core height decides whether a strap crosses
 # them. At 107 um none did, and their supply pins were left unconnected (PSM-0069). The pitch is shortened so that
@@ -128,7 +128,7 @@ puts [format "floorplan: M6 strap pitch %.3f um, strap %d at %.3f um across the 
   [expr {$m6_offset + $m6_straps * $pdn_m6_pitch}]]
 set east_pins_x1 [expr {$bank_west - 4 * $macro_halo}]
 puts [format "floorplan: logic span %.2f um from x %.2f, delay lines at %.2f %.2f %.2f, twiddle tables at %.2f %.2f" \
-  $span $span_x0 [span_x 0.23] [span_x 0.44] [span_x 0.62] $twiddle0_x $twiddle1_x]
+  $span $span_x0 {*}$delay_x {*}$twiddle_x]
 
 # narrow gaps between macros or to the core edge get no rows, so no cell is stranded where routing starves
 set narrow [expr {(2 * $macro_halo + 6.0) * $dbu}]
