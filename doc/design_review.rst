@@ -739,3 +739,105 @@ were then fixed as the table says.
      - floorplan check on the derivative's placement (w05, 26 passed) and on
        release 1.0's placement with the derivative's setup, where both aspect
        items fail (``runs/w01-w05.rst``)
+
+The derivative's plan (``doc/wide.rst``) with the reports of its trial tree
+stages w01 to w05 (``runs/w01-w05.rst``) was then given to a reviewer who had
+no part in it, with the requirements and the derivative's limits. The
+findings follow. The reviewer also recomputed the outline (397 rows, 53.90%,
+24,869 um2, 2.000), the pin windows and macro stacks (23.59 and 15.19 um),
+the twiddle and M6 strap positions, the port budgets (487.7, 392.7, 587.5,
+912.0 and 1140.0 ps) and w05's clock figures against the limits, and found
+them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WR-1
+     - Only the twiddle tables were put under M7 supply pairs. In w05 delay
+       line 32 (worst node 3.5 um from the nearest pair) took 2.71% on VDD
+       and delay line 64 (between the pairs at 66.35 and 87.95 um) 2.39% on
+       VSS, where twiddle table 0 had dropped 4.4% in w02.
+     - moderate
+     - Every FFT macro's centre goes to the M7 pair nearest its share of the
+       span, at most half a pitch away.
+     - ``scripts/ir_estimate.tcl`` at the tree stage; ir check of the
+       derivative's sign-off
+   * - WR-2
+     - The estimate was shown against release 1.0's VSS figure only, while
+       VDD was the worse rail in w05.
+     - minor
+     - On release 1.0's tree-stage database the estimate gives 2.61% on VSS
+       and 2.37% on VDD, both rails as r12 signed off. The plan quotes both.
+     - ir check of the derivative's sign-off, both rails
+   * - WR-3
+     - The clk_mem balance delayed no leaf in w05, so the trials did not show
+       it bringing a failing tree under 80 ps.
+     - moderate
+     - None needed in the plan. Run on w04's tree (88.2 ps), the balance put
+       3 buffers on 2 leaves and left 43.6 ps. The plan states the rule on
+       leaves and their mean arrival.
+     - clock report at sign-off at SS, TT and FF
+   * - WR-4
+     - The FFT output register to the trace unit's squarer had 4.7 ps at the
+       tree stage of w05, under the flow's 5 ps margin, on a path that the
+       longer core stretches.
+     - moderate
+     - No change of the RTL, since a pipeline stage would move the trigger
+       latency from 295 cycles. The global route stage repairs with the
+       same margin on routed estimates, and the ECO stage swaps flavours.
+     - setup of the derivative's sign-off at SS; ``scripts/cross_paths.tcl``
+       on the final database
+   * - WR-5
+     - The floorplan check compares the pin order with release 1.0's final
+       database, which CI does not build, and holds none of the
+       derivative's own choices.
+     - moderate
+     - The check reads the committed pin table when that database is
+       absent, as in CI. It gains an item that every macro narrower than the
+       M7 pitch stands under an M7 VDD and VSS strap.
+     - floorplan check in CI; the new item on w02's placement, where it
+       fails on twiddle table 0
+   * - WR-6
+     - The BUFx8 split buffer and the clk_mem balance would change release
+       1.0's tree if they went into the shared procedures.
+     - moderate
+     - They stand in the derivative's own clock repair file, after release
+       1.0's procedures are read, and release 1.0's files do not change.
+     - the clean-checkout rebuild, whose release 1.0, 1.1 and 1.2 databases
+       equal r14's, e05's and g08's
+   * - WR-7
+     - The derivative's limits hold no insertion, gate, skew, idle ratio or
+       SLVT figure, so the sign-off command alone could pass without them.
+     - moderate
+     - As for releases 1.0 to 1.2, the project's own scripts judge these
+       targets (``scripts/clock_report.tcl``, ``scripts/power_ratio.sh``,
+       ``scripts/cell_share.tcl``), each a step of ``scripts/signoff.sh``
+       that fails over its limit. The limits are locked.
+     - ``make signoff``
+   * - WR-8
+     - The plan estimated gate T at about 92 ps with the rule, while w05
+       measured 102.1 ps at the tree stage, where the rule is not seen.
+     - minor
+     - The plan gives the measured 102.1 ps and a routed estimate near
+       94 ps.
+     - clock report of the derivative's final database at SS
+   * - WR-9
+     - The plan said eight-row groups would move a 2:1 core by about 4% of
+       its area; they give 400 rows, 53.1% and a die of 25,232 um2, within
+       every limit.
+     - minor
+     - The plan gives the specification's rule (the row count nearest 54%)
+       as the reason, and the eight-row outline for comparison.
+     - floorplan check, goals ``die_area_um2`` and ``die_aspect``
+   * - WR-10
+     - The east side's 0.22 um is a mean pitch, not the closest one.
+     - minor
+     - The plan gives the mean and the closest possible pitch, four tracks
+       (0.192 um).
+     - none beyond the placer's own spacing

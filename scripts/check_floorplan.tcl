@@ -161,6 +161,39 @@ foreach {name ok} $places {
   result "macro_place" $ok $name
 }
 
+# supply: each FFT macro is 6 to 15 um wide and crossed by one or two M6 straps, so an M7 VDD and VSS strap must
+# stand over it, or its current runs along one M6 strap from the nearest M7 via
+set m7 [$tech findLayer M7]
+set fed {}
+set unfed {}
+foreach inst $macros {
+  if {![string match u_fft.* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set nets {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $m7 && [$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin]} {
+          dict set nets $net_name 1
+        }
+      }
+    }
+  }
+  if {[dict size $nets] == 2} {
+    lappend fed [$inst getName]
+  } else {
+    lappend unfed "[$inst getName] ([expr {[dict size $nets] ? "[dict keys $nets] only" : "neither"}])"
+  }
+}
+result macro_supply [expr {[llength $fed] == 5 && ![llength $unfed]}] \
+  [expr {[llength $unfed] ? "no M7 pair over [join $unfed {, }]" : "[llength $fed] FFT macros under an M7 VDD and VSS strap"}]
+
 # keep-outs: a halo on every macro and no cell inside it
 set intruders 0
 set boxes {}
