@@ -285,6 +285,12 @@ starting utilization, die           54%, 26,000 um2          54.5%, 24,361 um2, 
 trigger latency, frame period       295 (300), 256 cycles    295, 255.9
 =================================== ======================== ===================================
 
+The sign-off's DRC deck checked 52 of the die's 260 windows in its default
+draw. Two more draws on g08's GDS, ``--seed 2`` and ``--seed 3`` with
+``--only drc``, found no judged marker (17,705 and 17,407 markers in the
+rules that stock blocks break too, ``runs/g08-drc.rst``). Windows that no
+draw picked were not checked.
+
 The ECO stage split ``net3550`` (39 of 78 loads behind ``slew_split8173``,
 placed 0.54 um from their centre), and its detailed route went from 42
 markers to none in two passes. ``scripts/route_diff.py`` between the routed

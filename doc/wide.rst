@@ -62,12 +62,12 @@ Release 1.0's rule of whole groups of eight rows (2.16 um) would give 400
 rows, 53.1% and a die of 224.64 x 112.32 um (25,232 um2), 1% under the area
 bound.
 
-====== ============= ========== ===========
-rows   core um       area um2   utilization
-====== ============= ========== ===========
-396    213.84 x 106.92 22,864   54.18%
-397    214.38 x 107.19 22,979   53.90%
-====== ============= ========== ===========
+====== =============== ========== ===========
+rows   core um         area um2   utilization
+====== =============== ========== ===========
+396    213.84 x 106.92 22,864     54.18%
+397    214.38 x 107.19 22,979     53.90%
+====== =============== ========== ===========
 
 With 397 rows and margins of 2.16 um north and south and 4.32 um east and
 west, core and die are both 2:1. The die is 223.02 x 111.51 um, 24,869 um2
@@ -218,9 +218,30 @@ sign-off figure on each rail.
 Trial placement
 ===============
 
-The trials placed the derivative with its floorplan and took it through the
-tree stage, each with placement parasitics at SS. Their records are
-``runs/w01.rst`` to ``runs/w05.rst``.
+The trials placed the derivative and took it through the tree stage, each
+read at SS with placement parasitics (``runs/w01-w05.rst``). Each row below
+changed one thing against the row before it, and w06 is the floorplan as
+released. The clean checkout's tree stage at 3 threads gave w06's figures to
+the tenth of a picosecond.
+
+============================ ======= ======= ======= ======= ======= =======
+figure at SS, ps             w01     w02     w03b    w04     w05     w06
+============================ ======= ======= ======= ======= ======= =======
+gate A                       90.0    89.9    90.1    89.9    89.9    90.0
+gate F                       99.6    103.5   99.6    99.5    99.5    99.6
+gate T                       106.6   109.9   102.2   106.4   102.1   102.2
+latest clk_rf leaf           342.1   326.9   312.0   323.7   310.7   314.6
+clk_rf skew                  41.2    40.9    50.7    41.0    43.2    47.9
+clk_mem skew                 33.1    93.3    30.6    88.2    47.5    36.0
+IR estimate VDD, VSS (%)             4.57,                   2.71,   2.06,
+                                     4.36                    2.39    2.06
+============================ ======= ======= ======= ======= ======= =======
+
+w02 gave the long branches a BUFx24, w03b moved gate T west, w04 gave the
+slew repair's split groups a BUFx8, w05 added the clk_mem balance and the
+twiddle tables under M7 pairs, and w06 put the delay lines under M7 pairs
+too. In w06 the worst drop moved from the FFT macros to twiddle table 1 and
+record bank 1, at 2.06% on each rail.
 
 Results
 =======
