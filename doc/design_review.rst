@@ -738,10 +738,10 @@ were then fixed as the table says.
        margins keep core and die at the same aspect.
      - floorplan check on the derivative's placement (w05, 26 passed) and on
        release 1.0's placement with the derivative's setup, where both aspect
-       items fail (``runs/w01-w05.rst``)
+       items fail (``runs/w01-w06.rst``)
 
 The derivative's plan (``doc/wide.rst``) with the reports of its trial tree
-stages w01 to w05 (``runs/w01-w05.rst``) was then given to a reviewer who had
+stages w01 to w05 (``runs/w01-w06.rst``) was then given to a reviewer who had
 no part in it, with the requirements and the derivative's limits. The
 findings follow. The reviewer also recomputed the outline (397 rows, 53.90%,
 24,869 um2, 2.000), the pin windows and macro stacks (23.59 and 15.19 um),

@@ -219,7 +219,7 @@ Trial placement
 ===============
 
 The trials placed the derivative and took it through the tree stage, each
-read at SS with placement parasitics (``runs/w01-w05.rst``). Each row below
+read at SS with placement parasitics (``runs/w01-w06.rst``). Each row below
 changed one thing against the row before it, and w06 is the floorplan as
 released. The clean checkout's tree stage at 3 threads gave w06's figures to
 the tenth of a picosecond.

@@ -44,12 +44,13 @@ g06  1200 ECO slew split   n/a        n/a       n/a    n/a       n/a      91 (11
 g07  1200 ECO, pin's net   n/a        n/a       n/a    n/a       n/a      0 (13)  n/a       g07
 g08  1200, fresh clone     66,842     +13.8 (3) n/a    +6.8 (3)  none     0 (12)  9,514     g08
 g08d DRC draws on g08      66,842     n/a       n/a    n/a       n/a      0 (14)  9,514     g08-drc
-w01  wide, tree stage      62,131 (1) -31.8     -262.4 n/a       n/a      n/a     8,153 (1) w01-w05
-w02  wide, BUFx24 branch   62,131 (1) -40.6     -264.4 n/a       n/a      n/a     8,153 (1) w01-w05
-w03a w02 with BUFx16f      62,131 (1) -40.6     -264.4 n/a       n/a      n/a     8,153 (1) w01-w05
-w03b wide, gate T west     62,131 (1) n/a       n/a    n/a       n/a      n/a     8,153 (1) w01-w05
-w04  w02 with BUFx8 splits 62,131 (1) -40.6     -264.4 n/a       n/a      n/a     8,153 (1) w01-w05
-w05  wide, plan as written 62,131 (1) -36.6     -262.2 n/a       n/a      n/a     8,153 (1) w01-w05
+w01  wide, tree stage      62,131 (1) -31.8     -262.4 n/a       n/a      n/a     8,153 (1) w01-w06
+w02  wide, BUFx24 branch   62,131 (1) -40.6     -264.4 n/a       n/a      n/a     8,153 (1) w01-w06
+w03a w02 with BUFx16f      62,131 (1) -40.6     -264.4 n/a       n/a      n/a     8,153 (1) w01-w06
+w03b wide, gate T west     62,131 (1) n/a       n/a    n/a       n/a      n/a     8,153 (1) w01-w06
+w04  w02 with BUFx8 splits 62,131 (1) -40.6     -264.4 n/a       n/a      n/a     8,153 (1) w01-w06
+w05  wide, plan as written 62,131 (1) -36.6     -262.2 n/a       n/a      n/a     8,153 (1) w01-w06
+w06  FFT macros under M7   62,131 (1) n/a       n/a    n/a       n/a      n/a     8,153 (1) w01-w06
 ==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
 
 (1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
@@ -134,4 +135,4 @@ the runs table gives the file name without ``.rst``.
 - ``g07.rst``: the ECO route with the stopped pin's net routed afresh
 - ``g08.rst``: make signoff of all three releases in a fresh clone
 - ``g08-drc.rst``: two more DRC draws on the 1200 grade's GDS
-- ``w01-w05.rst``: the wide derivative's floorplan and tree-stage trials
+- ``w01-w06.rst``: the wide derivative's floorplan and tree-stage trials

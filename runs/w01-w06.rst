@@ -1,4 +1,4 @@
-w01-w05, the wide derivative's floorplan and tree-stage trials
+w01-w06, the wide derivative's floorplan and tree-stage trials
 ==============================================================
 
 The trials built the derivative in the working build (``make
@@ -113,6 +113,27 @@ The FFT's output register to the trace unit's squarer is the tightest of
 them and is held by the repairs' margin. The global route of w05 printed no
 congestion table and wrote no congestion report file, so its overflow was not
 read there; the routed usage is read from the detailed route (``w06.rst``).
+
+w06, delay lines under M7 pairs
+-------------------------------
+
+A fresh review of w05's reports found the delay lines 64 and 32 between M7
+pairs, where the twiddle tables had stood in w02. w06 moved every FFT macro's
+centre to the nearest M7 pair (delay lines at 40.56, 83.76 and 106.50 um of
+the core instead of 43.45, 75.50 and 102.96 um) and passed the clock report
+10 of 10 (gates 33.8, 90.0, 99.6 and 102.2 ps, latest leaf 314.6 ps, clk_rf
+skew 47.9 ps, clk_mem 36.0 ps). The IR estimate fell to the level of the
+other macros::
+
+  ir estimate: VDD worst drop 14.42 mV, 2.06% of 0.70 V, at u_fft.u_twiddle1.g_ram64x28.u_macro (113.8640, 106.4640)
+  ir estimate: VSS worst drop 14.43 mV, 2.06% of 0.70 V, at u_record.u_bank1.g_ram256x64.u_macro (210.3400, 88.1280)
+
+The floorplan check gained an item that each FFT macro stands under an M7 VDD
+and VSS strap. It passes on release 1.0's and 1.2's databases and fails on
+w02's placement::
+
+  FAIL macro_supply: no M7 pair over u_fft.u_delay2.g_rf64x64.u_macro (neither), u_fft.u_delay3.g_rf32x46.u_macro (VSS only), u_fft.u_twiddle0.g_ram64x28.u_macro (neither)
+  26 passed, 1 failed
 
 Checks seen to fail
 -------------------
