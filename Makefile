@@ -48,9 +48,10 @@ endif
 OPENROAD := openroad -no_init -exit
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(or $(3),$(BUILD))/stage_times.txt
 
-# a stage reruns when the hash of its inputs changes
-stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new; \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# A stage reruns when the hash of its inputs changes. The new hash is written under a name of its own process,
+# since the 1200 grade's and the wide derivative's makes in CI stamp release 1.1's sources at the same time.
+stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new.$$$$; \
+  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 # a recipe that fails leaves no target behind that a later make would take as built
 .DELETE_ON_ERROR:

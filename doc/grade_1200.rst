@@ -254,6 +254,51 @@ wiring and are routed again. Three further measures came from its runs
 The stage stops if the router leaves a marker or writes no marker report, or
 if a changed net has no wiring.
 
+Pin access in the ECO route
+---------------------------
+
+Probe p01 (``runs/p01_eco_pin_access.rst``) ran a copy of the stage that
+reads an empty reroute list, at 2 threads on g08's routed database. The
+buffer went to g08's legal place, the rules came off and only ``net3550`` and
+the buffer's net lost their wiring. The router found access for every pin and
+then stopped on the same pin as in g06:
+
+.. code-block:: text
+
+   eco: slew_split8173 placed at 60.966 63.99 MX, 0.54 um from its target
+   #scanned instances     = 70072
+   #stdCellPinNoAp        = 0
+   [INFO DRT-0199]   Number of violations = 36.
+   [ERROR DRT-1231] Pin u_window.odd_half\[3\]$_DFF_P_/SE does not have access point
+
+So the buffer over ``u_fft.stage6_delayed_im[20]`` in g06 and g07, 47.6 um
+east of the flop, was not the cause. Nor is the pin access. The ECO's router
+computes it for all 70,072 instances, as the route stage does before fill,
+and the SE access points of the flop's master read back from both are the
+same. The flop's class (``SDFHx1_ASAP7_75t_L`` in R0 at its offset to the M3
+tracks, 2,685 instances) keeps 31 points on the pin, from x = 13.833 to
+14.805 um on the M2 track at y = 52.965 um. Taking the rules off changes
+nothing either, since g06 stopped the same way with them on.
+
+The cause is ``net491``'s wiring from the full route. The SE pins of
+``odd_half[3]`` and ``odd_half[4]`` share that M2 track, and the full route
+joined them with a straight M2 wire written in two pieces, the second one
+starting at x = 14.820 um. That end lies on ``odd_half[3]``'s pin (which ends
+at 14.837 um), 15 nm east of its last access point, and on an edge of the
+router's windows (26 gcells of 0.57 um). The windows of pass 0 hold the whole
+pin, but the first repair pass shifts them by 2 gcells to put an edge at
+14.82 um. A window east of it that rips up the net sees the wire's end on the
+pin, takes the pin as a terminal and finds none of its access points inside,
+and the router stops. The pass 1 windows were not logged, and the marker
+that brought pass 1 to that window was not read, so this chain is inferred
+from the geometry and from the error coming in pass 1 only.
+
+The stage therefore still needs ``eco_reroute.txt``. Routed afresh, the net
+ends on access points, and g07 and g08 passed. Any other net whose wiring
+from the full route ends on a pin beyond that pin's access points, at a
+window edge, can stop an ECO route the same way when a marker brings the
+repair pass to it, so another ECO on this block may need further entries.
+
 Results
 =======
 
