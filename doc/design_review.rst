@@ -838,6 +838,8 @@ them right.
    * - WR-10
      - The east side's 0.22 um is a mean pitch, not the closest one.
      - minor
-     - The plan gives the mean and the closest possible pitch, four tracks
-       (0.192 um).
-     - none beyond the placer's own spacing
+     - The plan gives the most common and the closest pitch of each side
+       from the derivative's LEF (closest 0.144 um, three tracks, on the
+       north and south sides, against 0.048 um in release 1.0).
+     - ``scripts/pin_table.py`` on the derivative's LEF; routing and DRC of
+       its sign-off

@@ -127,17 +127,21 @@ centre line, pclk at the middle of the south window and clk_acq and clk_dig
 at a quarter and three quarters of the north window. The pins between two
 clock pins, or between a clock pin and a window's end, are spread evenly.
 
-====== ==== =============== ============== ======================
-side   pins window um       mean pitch um  release 1.0's window
-====== ==== =============== ============== ======================
-west   35   23.59           0.67           39.52
-east   69   15.19           0.22           31.12
-north  110  28.08           0.26           17.50
-south  101  35.90           0.36           24.21
-====== ==== =============== ============== ======================
+====== ==== ========= ============== ======================
+side   pins window um pitch, closest release 1.0's window,
+                      um             pitch, closest um
+====== ==== ========= ============== ======================
+west   35   23.59     0.432, 0.384   39.52, 0.096, 0.096
+east   69   15.19     0.240, 0.192   31.12, 0.096, 0.096
+north  110  28.08     0.240, 0.144   17.50, 0.096, 0.048
+south  101  32.36     0.144, 0.144   24.21, 0.096, 0.096
+====== ==== ========= ============== ======================
 
-The east side's mean pitch of 0.22 um is 4.6 M4 tracks. Pins are put on
-tracks, so neighbours stand at least four tracks (0.192 um) apart.
+Pitches are the most common and the closest step between neighbouring pins
+in the derivative's LEF (``scripts/pin_table.py`` on the clean checkout's
+build). In release 1.0's order pclk is the last pin of the south side, so
+the 100 other south pins share the western half of that window. Every pitch
+is at least three M5 tracks, and release 1.0's closest is one.
 
 Power grid
 ==========
