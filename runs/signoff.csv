@@ -45,3 +45,19 @@ penpont_mkr_1200,setup_slack_ns,0.013753
 penpont_mkr_1200,synth_cells,62072
 penpont_mkr_1200,timed_endpoints,43828
 penpont_mkr_1200,wire_length_um,328974
+penpont_mkr_wide,bench_frame_cycles,256
+penpont_mkr_wide,bench_trigger_latency_cycles,295
+penpont_mkr_wide,cell_area_um2,9565.35
+penpont_mkr_wide,core_area_um2,22979.4
+penpont_mkr_wide,die_area_um2,24869
+penpont_mkr_wide,die_aspect,2
+penpont_mkr_wide,excepted_endpoints,3144
+penpont_mkr_wide,exceptions,80
+penpont_mkr_wide,hold_slack_ns,0.007038
+penpont_mkr_wide,max_delays_ns,15.791
+penpont_mkr_wide,period_ns,0.941
+penpont_mkr_wide,power_mw,61.8408
+penpont_mkr_wide,setup_slack_ns,0.021905
+penpont_mkr_wide,synth_cells,62120
+penpont_mkr_wide,timed_endpoints,43828
+penpont_mkr_wide,wire_length_um,314622
