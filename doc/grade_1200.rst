@@ -274,8 +274,8 @@ then stopped on the same pin as in g06:
 So the buffer over ``u_fft.stage6_delayed_im[20]`` in g06 and g07, 47.6 um
 east of the flop, was not the cause. Nor is the pin access. The ECO's router
 computes it for all 70,072 instances, as the route stage does before fill,
-and the SE access points of the flop's master read back from both are the
-same. The flop's class (``SDFHx1_ASAP7_75t_L`` in R0 at its offset to the M3
+and the SE access points of the flop's master come out the same in both.
+The flop's class (``SDFHx1_ASAP7_75t_L`` in R0 at its offset to the M3
 tracks, 2,685 instances) keeps 31 points on the pin, from x = 13.833 to
 14.805 um on the M2 track at y = 52.965 um. Taking the rules off changes
 nothing either, since g06 stopped the same way with them on.
@@ -283,21 +283,28 @@ nothing either, since g06 stopped the same way with them on.
 The cause is ``net491``'s wiring from the full route. The SE pins of
 ``odd_half[3]`` and ``odd_half[4]`` share that M2 track, and the full route
 joined them with a straight M2 wire written in two pieces, the second one
-starting at x = 14.820 um. That end lies on ``odd_half[3]``'s pin (which ends
-at 14.837 um), 15 nm east of its last access point, and on an edge of the
-router's windows (26 gcells of 0.57 um). The windows of pass 0 hold the whole
-pin, but the first repair pass shifts them by 2 gcells to put an edge at
-14.82 um. A window east of it that rips up the net sees the wire's end on the
-pin, takes the pin as a terminal and finds none of its access points inside,
-and the router stops. The pass 1 windows were not logged, and the marker
-that brought pass 1 to that window was not read, so this chain is inferred
-from the geometry and from the error coming in pass 1 only.
+starting at x = 14.820 um. That end lies on ``odd_half[3]``'s pin, which ends
+at 14.837 um, 15 nm east of the pin's last access point. The router works in
+windows of 7 gcells of 0.57 um. The windows of pass 0 hold the whole pin, but
+the first repair pass shifts them by 2 gcells, which puts a window edge at
+14.82 um (26 gcells), right at the wire's end. A window east of that edge
+that rips up the net sees the wire's end on the pin and takes the pin as a
+terminal, finds none of its access points inside, and stops. The pass 1
+windows were not logged, and the marker that brought pass 1 to that window
+was not read, so this chain is inferred from the geometry, from the error
+coming in pass 1 only and from the wire ends below.
 
 The stage therefore still needs ``eco_reroute.txt``. Routed afresh, the net
-ends on access points, and g07 and g08 passed. Any other net whose wiring
-from the full route ends on a pin beyond that pin's access points, at a
-window edge, can stop an ECO route the same way when a marker brings the
-repair pass to it, so another ECO on this block may need further entries.
+ends on access points, and g07 and g08 passed. ``5_route.odb`` holds 47 such
+wire ends, each on an M2 pin (D, SE or SI) of a flip-flop of the wire's own
+net, at a point where the pin's master has no access point, and each on an
+edge of the first or the second repair pass (a gcell line 7k - 2 or 7k - 5).
+``net491``'s end is one of them. Any of the other 46 can stop a later ECO
+route the same way if a marker brings one of those passes to its window and
+the pin's access points all lie on the other side of the edge. g08's route
+ended after pass 1, so pass 2's edges were never tried. A reroute list read
+from the database this way, rather than from the router's stops, has not been
+through the stage.
 
 Results
 =======

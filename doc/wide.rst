@@ -247,7 +247,71 @@ twiddle tables under M7 pairs, and w06 put the delay lines under M7 pairs
 too. In w06 the worst drop moved from the FFT macros to twiddle table 1 and
 record bank 1, at 2.06% on each rail.
 
+ECO stage
+=========
+
+The derivative's ECO file (``flow/penpont_mkr_wide/eco.tcl``) runs the common
+stage (routed parasitics, SLVT for the drivers of slow nets, flavour swaps for
+setup and hold) and then splits any net still over the slew or capacitance
+limit: the far half of its loads goes behind an SLVT ``BUFx12f``, placed at
+the free place nearest their centre with two free sites on either side, and
+only the changed nets lose their wiring. The router keeps every non-default
+rule. The Makefile then compares the routed and the ECO database with
+``scripts/route_diff.py`` and fails if a net of the five clock networks
+changed its wiring.
+
+In run w07 the common stage swapped 55 cells one flavour slower for hold and
+left one net over the limits, the test_mode buffer's net, whose loads are the
+five clock gates' test enables from the root gate to the record unit. The
+stage's own report read 352.8 ps of slew at the root gate's SE pin against
+320 ps. The split put 3 of its 5
+loads behind a new buffer 1.6 um from their centre, and the ECO route went
+from 33 markers to none in two passes. No pin lost its access point. Two nets
+have new wiring, the split net and the new one, and none of the 568 clock
+nets (``runs/w07_eco_route_diff.txt``).
+
 Results
 =======
 
-To be measured on the routed database.
+Run w07 built the derivative in a fresh clone with an empty build folder,
+beside releases 1.0 to 1.2, and ``make signoff`` ended its sign-off with
+``SIGNOFF PASS``, 28 checks passed, and wrote its row to
+``runs/signoff.csv``. Every own script of ``scripts/signoff.sh`` passed on
+its database (``runs/w07.rst``).
+
+=================================== ======================== =====================================
+figure                              limit                    w07
+=================================== ======================== =====================================
+setup slack, worst                  no violation             +21.9 ps (func, SS; TT +231.7, FF
+                                                             +281.9); shift +3.54 ns
+hold slack, worst                   no violation             +7.0 ps (FF; TT +13.7, SS +22.7)
+slew, capacitance, worst            320 ps, 23.04 fF         314.5 ps (SS), 9.16 fF (FF)
+gates root, A, F, T at SS           120 ps                   31.0, 84.4, 91.8, 92.9 ps
+latest clk_rf leaf at SS, TT, FF    350 ps                   295.4, 219.3, 176.9 ps
+skew, clk_rf at SS, TT, FF          80 ps                    48.5, 37.0, 32.8 ps
+skew at SS, acq, dig, mem, pclk     80 ps                    19.3, 17.6, 27.8, 9.8 ps
+static IR drop                      3%                       2.06% (VDD), 2.05% (VSS)
+SLVT share                          35%                      1.6% (1,049 of 67,590 cells)
+idle to full standard-cell power    15%                      4.39% (1.560 against 35.504 mW, TT)
+sustained full load, block          reported                 69.0 mW (33.5 memories, estimate)
+workload average power              reported                 61.8 mW (47.2 memories, estimate)
+cells at synthesis, placed          about 62,000             62,120, 67,590
+starting utilization, die           54%, 25,500 um2, 2:1     53.9%, 24,869 um2, 2.000
+utilization routed                                           60.0%
+trigger latency, frame period       295 (300), 256 cycles    295, 256
+DRC, judged markers                 none                     none (default draw, 17,642 stock)
+scan shift, reset simulation        every chain, no unknown  8 of 8, pass
+=================================== ======================== =====================================
+
+The trunk rule covers the 5 trunk nets and 20 delay chains, 212 um of wire,
+all of the branches on M4 (A 31.8, F 76.2, T 84.8 um), and costs 402 um of
+track length beside them (``runs/w07_ndr_report.txt``). Against release 1.0
+(run r12) gate F arrives 1.9 ps and gate T 5.4 ps earlier, though branch T
+is 5 um longer. The worst setup path is the one that the review named, the
+FFT's output register to the trace unit's squarer, at +21.9 ps
+(``runs/w07_worst_paths.txt``). The routed usage map
+(``doc/images/penpont_mkr_wide_congestion.png``) has no tile over 80% on any
+layer; the west and east pin windows reach 40% and 30% on their busiest
+layer. ``scripts/cross_paths.tcl`` on the final database gives every
+cross-block class positive, the smallest the record ready pin at +54.6 ps.
+

@@ -51,6 +51,7 @@ w03b wide, gate T west     62,131 (1) n/a       n/a    n/a       n/a      n/a   
 w04  w02 with BUFx8 splits 62,131 (1) -40.6     -264.4 n/a       n/a      n/a     8,153 (1) w01-w06
 w05  wide, plan as written 62,131 (1) -36.6     -262.2 n/a       n/a      n/a     8,153 (1) w01-w06
 w06  FFT macros under M7   62,131 (1) n/a       n/a    n/a       n/a      n/a     8,153 (1) w01-w06
+w07  wide, fresh clone     67,590     +21.9 (3) n/a    +7.0 (3)  none     0 (12)  9,565     w07
 ==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
 
 (1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
@@ -85,6 +86,8 @@ release commit      run   run's       what                                  verd
                                       sign-off
 1.2     ``3631be7`` g08   ``3631be7`` ``make signoff`` in a fresh clone     ``SIGNOFF PASS``, 28 passed; release
                                       (all three releases)                  run 29 passed
+1.3     ``6682ba0`` w07   ``6682ba0`` ``make signoff`` in a fresh clone     ``SIGNOFF PASS``, 28 passed; release
+                                      (all four designs)                    run 29 passed
 ======= =========== ===== =========== ===================================== ======================================
 
 Release 1.0's RTL, constraints and flow at ``45ca5cb`` are those of
@@ -136,3 +139,5 @@ the runs table gives the file name without ``.rst``.
 - ``g08.rst``: make signoff of all three releases in a fresh clone
 - ``g08-drc.rst``: two more DRC draws on the 1200 grade's GDS
 - ``w01-w06.rst``: the wide derivative's floorplan and tree-stage trials
+- ``w07.rst``: every release and the wide derivative from a fresh clone
+- ``p01_eco_pin_access.rst``: the 1200 grade's ECO route stopping on a pin

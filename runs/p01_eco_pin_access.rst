@@ -35,7 +35,10 @@ database:
   ``pin_access`` wrote, of the SE access points of the flop's master, of the
   preferred SE point of every ``SDFHx1_ASAP7_75t_L`` by orientation and
   offset to the M3 tracks, and of ``net491``'s wire near the pin;
-* ``detailed_route`` again with ``-verbose 2``, to log the router's windows.
+* ``detailed_route`` again with ``-verbose 2``, to log the router's windows;
+* an ``openroad -python`` reader of ``5_route.odb`` that decodes every signal
+  net's wire and lists each vertex on M1 or M2 that lies on a pin of the same
+  net at an offset where the pin's master has no access point (38 s).
 
 Run times
 ---------
@@ -51,9 +54,12 @@ of which pass 0                 1205 s        36 markers
 =============================== ============= ================================
 
 The verbose route had the stage's marker count at every tenth of pass 0 (0,
-0, 26, 26, 26, 28, 28, 35, 35). It was stopped from outside in pass 0 and not
-repeated, because the machine's other builds left no room for a second
-router of 21 GB (the stage's peak was 21.2 GB).
+0, 26, 26, 26, 28, 28, 35, 35) before it was stopped from outside. Two later
+runs did not get past the start of pass 0: the stage with the 47 pins listed
+below as its reroute list, and the logged route again with the pass 1
+windows over the pin dumped. The probe stopped each of them itself when the
+machine's other builds left less than 3 GB free, since its router needs
+21 GB (the stage's peak was 21.2 GB).
 
 Router output
 -------------
@@ -141,7 +147,72 @@ whatever the buffer's place, padding, rules or neighbour rerouting, and never
 once the net had been routed afresh (g07, g08), which leaves wiring that ends
 on access points. The stage therefore still needs the list's entry.
 
-Not shown: the pass 1 windows were not logged, since the verbose route was
-stopped in pass 0, and the marker that made pass 1 open the window east of
-14.82 um was not read, because the router writes no report after pass 0. No
-fix other than routing the net afresh was run.
+Wire ends on pins
+-----------------
+
+The reader finds 47 such vertices in ``5_route.odb``, one each on 47 nets,
+all on M2 pins of flip-flops (26 SI, 11 SE, 10 D). Every one lies on a gcell
+line 7k - 2 (23, edges of the first repair pass) or 7k - 5 (24, edges of the
+second), so each is a split that the full route made at one of its window
+edges on top of a pin. ``net491``'s end at 14.820 um (26 gcells) is among
+them. The pins, with the pass whose edge they sit on and the vertex in um:
+
+.. code-block:: text
+
+   acq_fifo_data\[90\]$_DFFE_PP_ SE                                 1   78.660 115.515
+   cnt_rec_written\[11\]$_SDFFE_PP0P_ SE                            1   78.660  66.915
+   dig_fifo_data\[57\]$_DFFE_PP_ SE                                 2   96.900 113.895
+   dig_fifo_data\[84\]$_DFFE_PP_ SE                                 2  128.820 118.215
+   u_fft.stage5_im\[20\]$_DFF_P_ SE                                 1   58.710  69.075
+   u_fft.u_delay4.taps\[1\]\[41\]$_DFF_P_ SE                        2   60.990  36.225
+   u_fft.u_delay5.taps\[1\]\[24\]$_DFF_P_ SE                        2   33.060  71.235
+   u_fft.u_delay6.taps\[2\]\[39\]$_DFF_P_ SE                        1   50.730  67.545
+   u_fft.u_multiplier2.u_imaginary.partial\[0\]\[16\]$_DFF_P_ SE    2   25.080  75.555
+   u_window.odd_half\[3\]$_DFF_P_ SE                                1   14.820  52.965
+   u_window.x_first$_SDFF_PP0_ SE                                   2   60.990  79.965
+   u_fft.u_delay6.taps\[0\]\[27\]$_DFF_P_ SI                        1   34.770  69.543
+   u_fft.u_delay6.taps\[0\]\[43\]$_DFF_P_ SI                        2   57.000  68.157
+   acq_fifo_data\[113\]$_DFFE_PP_ SI                                2   45.030 112.977
+   acq_fifo_data\[210\]$_DFFE_PP_ SI                                1   42.750 110.583
+   acq_fifo_data\[24\]$_DFFE_PP_ SI                                 1   38.760 112.203
+   apb_prdata\[20\]$_SDFFE_PP0P_ D                                  2   88.920  64.377
+   dig_fifo_data\[123\]$_DFFE_PP_ SI                                2  120.840 124.857
+   dig_fifo_data\[225\]$_DFFE_PP_ SI                                2  128.820 119.457
+   ev_start\[4\]$_DFFE_PP_ SI                                       2  120.840  97.083
+   stream_start\[16\]$_SDFFE_PP0P_ D                                2   64.980  98.937
+   u_align.field_offset\[0\]\[12\]$_DFFE_PP_ SI                     1  110.580  98.937
+   u_align.field_offset\[1\]\[5\]$_DFFE_PP_ SI                      2  116.850  94.077
+   u_fft.delay2_wdata\[36\]$_DFF_P_ SI                              2   80.940  13.077
+   u_fft.stage5_delayed_im\[1\]$_DFF_P_ SI                          1   42.750  73.017
+   u_fft.stage7_delayed_im\[4\]$_DFF_P_ SI                          2  116.850  16.083
+   u_fft.stage7_delayed_re\[4\]$_DFF_P_ SI                          1  118.560  21.177
+   u_fft.twiddle3_sin\[8\]$_DFF_P_ D                                1   90.630  38.763
+   u_fft.u_delay4.taps\[0\]\[120\]$_DFF_P_ SI                       2  116.850   7.137
+   u_fft.u_delay4.taps\[0\]\[178\]$_DFF_P_ SI                       1  110.580   9.837
+   u_fft.u_delay4.taps\[0\]\[201\]$_DFF_P_ SI                       1  110.580  13.077
+   u_fft.u_delay5.taps\[0\]\[166\]$_DFF_P_ SI                       2    9.120  71.163
+   u_fft.u_delay5.taps\[0\]\[92\]$_DFF_P_ SI                        1   46.740  74.943
+   u_fft.u_delay7.taps\[0\]\[3\]$_DFF_P_ SI                         1  118.560  17.937
+   u_fft.u_multiplier1.u_real.partial\[0\]\[6\]$_DFF_P_ SI          1   34.770  59.517
+   u_fft.u_multiplier2.u_imaginary.sum\[9\]$_DFF_P_ SI              2   49.020  90.603
+   u_fft.u_multiplier2.u_real.carry\[25\]$_DFF_P_ D                 2   13.110  76.797
+   u_fft.u_multiplier3.u_imaginary.carry\[7\]$_DFF_P_ SI            1  110.580  17.937
+   u_input.odd_sample\[1\]$_SDFF_PP0_ D                             1   18.810  92.763
+   u_record.queue_start\[0\]\[16\]$_DFFE_PP_ SI                     1  118.560 105.183
+   u_trace.bin_d\[0\]\[62\]$_DFF_P_ SI                              1  106.590  61.443
+   u_trace.shadow_thresh\[60\]$_SDFFE_PP0P_ SI                      2  124.830  66.537
+   u_trace.u_level.g_square\[0\].upper_upper\[4\]$_DFF_P_ D         2  164.730  41.463
+   u_trace.u_level.power\[20\]$_DFF_P_ D                            1  150.480  54.657
+   u_fft.stage3_delayed_re\[15\]$_DFF_P_ D                          2   96.900   6.057
+   u_fft.u_delay5.taps\[0\]\[104\]$_DFF_P_ D                        2   21.090  64.377
+   u_fft.u_multiplier1.u_imaginary.partial\[1\]\[26\]$_DFF_P_ D     1   78.660  50.643
+
+A pin on this list stops an ECO route only if a marker brings that pass to
+the window holding the wire's end and the pin's access points all lie on the
+other side of the edge. The reader does not check the second condition, since
+it takes the access points of all four classes of a master together.
+
+Two points stay open. The pass 1 windows were not logged, since the verbose
+route was stopped in pass 0, and the marker that made pass 1 open the window
+east of 14.82 um was not read, because the router writes no report after
+pass 0. No fix other than routing the net afresh was run through the stage.

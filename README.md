@@ -14,70 +14,78 @@ for setup, FF for hold too), with 11 SRAM macros.
   bits 9:5), a functional ECO on release 1.0's routed database (doc/eco.rst).
 - Release 1.2, the 1200 speed grade: release 1.1's function with clk_rf at
   1.2 GHz (833.3 ps) in a new layout of its own (doc/grade_1200.rst).
+- Release 1.3, the wide derivative: release 1.1's function with release 1.0's
+  clocks and constraints in a 2:1 outline, laid out afresh (doc/wide.rst).
 
-<img src="doc/images/penpont_mkr_1200_units.png" alt="1200 speed grade layout, standard cells by unit" width="420">
+<img src="doc/images/penpont_mkr_wide_units.png" alt="wide derivative layout, standard cells by unit" width="480">
 
-The 1200 speed grade (run g08), standard cells by unit, memories outlined.
-Release 1.0's layout is `doc/images/penpont_mkr_units.png`, release 1.1's
-ECO cells and wiring `doc/images/penpont_mkr_edge_eco.png`.
+The wide derivative (run w07), standard cells by unit, memories outlined; its
+routed usage map is `doc/images/penpont_mkr_wide_congestion.png`. Release
+1.0's layout is `doc/images/penpont_mkr_units.png`, release 1.1's ECO cells
+and wiring `doc/images/penpont_mkr_edge_eco.png`, release 1.2's
+`doc/images/penpont_mkr_1200_units.png`.
 
 ## Status
 
-**Release 1.2 is signed off.** Run g08 (`make signoff THREADS=12` in a fresh
-clone with an empty build folder, at `4a2a8f6` and, after the grade's ECO
-stage stopped on its placement check, again at `3631be7`) ended `SIGNOFF
-PASS` for all three configurations: the 1200 grade 28 passed, release 1.0
-29, release 1.1 30, and `scripts/signoff.sh` 29 of 29 steps. The release runs (`signoff run signoff/NAME.toml
---release`, from the clone, where the lock is compared) then ended `SIGNOFF
-PASS` for each: release 1.0 29 passed, release 1.1 30, the grade 29.
-Release 1.2's RTL, constraints and flow are those of `3631be7`; the commits
-after it add records, documents and pictures.
+**Release 1.3, the wide derivative, is signed off.** Run w07 (a fresh clone
+with an empty build folder, built with `make wide`, `make grade` and `make
+-k grade views edge` at `701cf81` and `349e4c0`, then `make signoff
+THREADS=12` at `6682ba0`, which found every stage built) ended `SIGNOFF
+PASS` for all four configurations: the derivative 28 passed, release 1.0 29,
+release 1.1 30, the 1200 grade 29, and `scripts/signoff.sh` 40 of 40 steps.
+Releases 1.0, 1.1 and 1.2 rebuilt equal to r14, e05 and g08 (netlist, DEF,
+SPEF and GDS without their dates; runs/w07.rst). The release runs (`signoff run signoff/NAME.toml --release`, from the clone, where the lock is compared): release 1.0 `SIGNOFF PASS` 29 passed, release 1.1 30, the 1200 grade 29, the derivative 29 (its record 18 of 18 against w07's row). Release 1.3's
+RTL, constraints and flow are those of `6682ba0`; the commits after it add
+records, documents and pictures.
 
 | release | commit | signed off by |
 |---|---|---|
-| 1.0 | `45ca5cb` (RTL, constraints and flow of `4880dc1`) | r12, r14; rebuilt in g08 with the same final database, netlist and DEF as r14, and the same SPEF and GDS but their dates |
-| 1.1 | `e05e663` | e05, e06; rebuilt in g08 with the same netlist, DEF, undated SPEF and undated GDS as e05 (the database differs in 187 bytes of record order, as e06's and e07's did) |
-| 1.2 | `3631be7` | g08 |
+| 1.0 | `45ca5cb` (RTL, constraints and flow of `4880dc1`) | r12, r14; rebuilt in g08 and w07 with the same final database, netlist and DEF as r14, and the same SPEF and GDS but their dates |
+| 1.1 | `e05e663` | e05, e06; rebuilt in g08 and w07 with the same netlist, DEF, undated SPEF and undated GDS as e05 |
+| 1.2 | `3631be7` | g08; rebuilt in w07 with the same final database, netlist, DEF, undated SPEF and undated GDS |
+| 1.3 | `6682ba0` | w07 |
 
 The repository holds no tags. Every run is recorded in
 [runs/README.rst](runs/README.rst), with the checksums.
 
-| target | limit | 1.0 (r12, `4880dc1`) | 1.1 (e04, `d5eadd5`) | 1.2 (g08, `3631be7`) |
-|---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | 28 passed; release run 29 | e05 29; release run 30 | 28 passed; release run 29 |
-| clk_rf period | 941 ps; 833.3 ps for 1.2 | met | met | met |
-| setup, both modes, every corner | no violation | +18.5 ps (func, SS) | +19.5 ps | +13.8 ps (func, SS) |
-| hold, both modes, every corner | no violation | +6.4 ps (FF) | +6.1 ps | +6.8 ps (FF) |
-| slew, capacitance | Liberty limits | pass | pass | pass, worst 316.6 ps at FF (320) |
-| frame period | 256 clk_rf cycles | 256 | 256 | 255.9 |
-| RF trigger latency | at most 300, equal for every frame | 295 | 295 | 295 (goal exactly 295) |
-| bench, gatesim | all pass | 18 of 18, 22 of 22 | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 |
-| line, branch coverage | 90% | 99.5%, 99.2% | 99.6%, 99.4% | 99.6%, 99.4% |
-| mutants, all and control | 26 of 30, 14 of 20 | 27, 19 (all with the probes) | 90%, 95% | 100%, 100% with the probes; release run 90%, 95% |
-| cells at synthesis, placed | about 62,000 | 62,162, 67,491 | 62,120, 68,328 | 62,072, 66,842 |
-| die area, aspect | 24,362 um2; 1.2: 26,000 um2, 1.49 to 1.51 | 24,361 um2 | the same | 24,361 um2 (191.16 x 127.44 um), 1.500 |
-| utilization | 54% at the start | 54.3%, 60.6% routed | 60.9% routed | 54.5%, 60.5% routed |
-| pin sides and order | release 1.0's for 1.2 | | the same | 315 pins in release 1.0's order |
-| static IR drop | 3% per rail | 2.61% (VSS) | pass | 2.65% (VSS), 2.41% (VDD) |
-| equivalence, RTL match, crossings, structure, routing, LVS, DRC, placement, grid, macros | pass | pass | pass | pass |
-| power, workload average | reported | 61.9 mW (47.2 memories) | 61.9 mW | 63.9 mW (48.0 memories, estimate) |
-| sustained full load | reported for 1.1 and 1.2 | | | 78.7 mW (41.1 cells, 37.6 memories) |
-| clk_rf insertion at gates root, A, F, T | 120 ps | 31.5, 85.3, 93.7, 98.3 ps (SS) | the same | 31.6, 85.0, 90.8, 91.0 ps (SS) |
-| clk_rf latest leaf | 350 ps | 303.7 ps (SS) | 304.3 ps | 304.7 ps SS, 226.5 TT, 183.2 FF |
-| skew per domain | 80 ps | rf 51.3, acq 17.0, dig 10.1, mem 61.2, pclk 8.2 (SS) | rf 51.5 | rf 50.1 (SS), 41.7 (TT), 36.6 (FF); acq 20.0, dig 16.9, mem 61.7, pclk 9.1 (SS) |
-| SLVT share | 35% of cells | 1.4% | 1.5% | 0.2% (114 of 66,842) |
-| idle to full standard-cell power | 15% | 4.41% | 4.42% | 4.08% (1.677 against 41.089 mW, TT) |
-| scan shift, every chain | no mismatch | 8 of 8 chains | 8 of 8 | 8 of 8 |
-| four-state reset simulation | no unknown control output | pass | pass | pass |
-| ECO cells added | 1.1: at most 2,511 | | 837 | 1 buffer |
-| ECO nets with new wiring | clock nets keep theirs | | 1,357, 16 clock nets among 188 untouched | 3 (the split net, its new net, one SE net), no clock net |
-| clk_rf trunk rule | double spacing for 1.2 | none | none | 5 trunk nets, 21 delay chains, 193 um, 385 um of extra track |
+| target | limit | 1.0 (r12, `4880dc1`) | 1.1 (e04, `d5eadd5`) | 1.2 (g08, `3631be7`) | 1.3 (w07, `6682ba0`) |
+|---|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | 28 passed; release run 29 | e05 29; release run 30 | 28 passed; release run 29 | 28 passed; release run 29 |
+| clk_rf period | 941 ps; 833.3 ps for 1.2 | met | met | met | met (941 ps) |
+| setup, both modes, every corner | no violation | +18.5 ps (func, SS) | +19.5 ps | +13.8 ps (func, SS) | +21.9 ps (func, SS) |
+| hold, both modes, every corner | no violation | +6.4 ps (FF) | +6.1 ps | +6.8 ps (FF) | +7.0 ps (FF) |
+| slew, capacitance | Liberty limits | pass | pass | pass, worst 316.6 ps at FF (320) | pass, worst 314.5 ps at SS (320) |
+| frame period | 256 clk_rf cycles | 256 | 256 | 255.9 | 256 |
+| RF trigger latency | at most 300, equal for every frame | 295 | 295 | 295 (goal exactly 295) | 295 (goal exactly 295) |
+| bench, gatesim | all pass | 18 of 18, 22 of 22 | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 |
+| line, branch coverage | 90% | 99.5%, 99.2% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
+| mutants, all and control | 26 of 30, 14 of 20 | 27, 19 (all with the probes) | 90%, 95% | 100%, 100% with the probes; release run 90%, 95% | 100%, 100% with the probes |
+| cells at synthesis, placed | about 62,000 | 62,162, 67,491 | 62,120, 68,328 | 62,072, 66,842 | 62,120, 67,590 |
+| die area, aspect | 24,362 um2; 1.2: 26,000 um2, 1.49 to 1.51; 1.3: 25,500 um2, 1.99 to 2.01 | 24,361 um2 | the same | 24,361 um2 (191.16 x 127.44 um), 1.500 | 24,869 um2 (223.02 x 111.51 um), 2.000 |
+| utilization | 54% at the start | 54.3%, 60.6% routed | 60.9% routed | 54.5%, 60.5% routed | 53.9%, 60.5% routed |
+| pin sides and order | release 1.0's for 1.2 and 1.3 | | the same | 315 pins in release 1.0's order | 315 pins in release 1.0's order |
+| static IR drop | 3% per rail | 2.61% (VSS) | pass | 2.65% (VSS), 2.41% (VDD) | 2.06% (VDD), 2.05% (VSS) |
+| equivalence, RTL match, crossings, structure, routing, LVS, DRC, placement, grid, macros | pass | pass | pass | pass | pass |
+| power, workload average | reported | 61.9 mW (47.2 memories) | 61.9 mW | 63.9 mW (48.0 memories, estimate) | 61.8 mW (47.2 memories, estimate) |
+| sustained full load | reported for 1.1 to 1.3 | | | 78.7 mW (41.1 cells, 37.6 memories) | 69.0 mW (35.5 cells, 33.5 memories, estimate) |
+| clk_rf insertion at gates root, A, F, T | 120 ps | 31.5, 85.3, 93.7, 98.3 ps (SS) | the same | 31.6, 85.0, 90.8, 91.0 ps (SS) | 31.0, 84.4, 91.8, 92.9 ps (SS) |
+| clk_rf latest leaf | 350 ps | 303.7 ps (SS) | 304.3 ps | 304.7 ps SS, 226.5 TT, 183.2 FF | 295.4 ps SS, 219.3 TT, 176.9 FF |
+| skew per domain | 80 ps | rf 51.3, acq 17.0, dig 10.1, mem 61.2, pclk 8.2 (SS) | rf 51.5 | rf 50.1 (SS), 41.7 (TT), 36.6 (FF); acq 20.0, dig 16.9, mem 61.7, pclk 9.1 (SS) | rf 48.5 (SS), 37.0 (TT), 32.8 (FF); acq 19.3, dig 17.6, mem 27.8, pclk 9.8 (SS) |
+| SLVT share | 35% of cells | 1.4% | 1.5% | 0.2% (114 of 66,842) | 1.6% (1,049 of 67,590) |
+| idle to full standard-cell power | 15% | 4.41% | 4.42% | 4.08% (1.677 against 41.089 mW, TT) | 4.39% (1.560 against 35.504 mW, TT) |
+| scan shift, every chain | no mismatch | 8 of 8 chains | 8 of 8 | 8 of 8 | 8 of 8 |
+| four-state reset simulation | no unknown control output | pass | pass | pass | pass |
+| ECO cells added | 1.1: at most 2,511 | | 837 | 1 buffer | 1 buffer |
+| ECO nets with new wiring | clock nets keep theirs | | 1,357, 16 clock nets among 188 untouched | 3 (the split net, its new net, one SE net), no clock net | 2 (the split net and its new net), no clock net |
+| clk_rf trunk rule | double spacing for 1.2 and 1.3 | none | none | 5 trunk nets, 21 delay chains, 193 um, 385 um of extra track | M4 to M7: 5 trunk nets, 20 delay chains, 212 um, 402 um of extra track |
 
 Release 1.0's and 1.1's figures are r12's and e04's (r14 and e05 repeated
 them byte for byte); 1.2's are g08's sign-off (`build/signoff/penpont_mkr_1200`),
 its own scripts in `scripts/signoff.sh`, `runs/g08_clock_report.txt`,
 `runs/g08_worst_paths.txt`, `runs/g08_ndr_report.txt` and
-`runs/g08_eco_route_diff.txt`. The sustained full-load power comes from the
+`runs/g08_eco_route_diff.txt`. 1.3's are w07's: the sign-off of the
+derivative (`build/signoff/penpont_mkr_wide`), its own scripts in
+`scripts/signoff.sh` and the excerpts `runs/w07_*.txt`. The sustained full-load power comes from the
 power ratio's window of 2,048 clk_rf cycles at TT; the workload average
 averages the whole workload run, with frames streaming for about a third of
 it.
@@ -90,8 +98,9 @@ it.
   slack, power, the IR drop and the Liberty views are estimates.
 - The kit has no LVS deck, so LVS extracted no device; one RC rule set serves
   every corner.
-- DRC checks 52 of 260 windows per draw. Releases 1.0 and 1.1 had three draws
-  with no judged marker; release 1.2 had the default draw only.
+- DRC checks 52 of 260 windows per draw. Releases 1.0, 1.1 and 1.2 had three
+  draws with no judged marker (1.2's seed 2 and 3 in `runs/g08-drc.rst`);
+  the wide derivative had the default draw only.
 - Power comes from zero-delay simulation; the power ratio from one window and
   one seed. The grade's bench clock runs at 833 ps (1 ps resolution).
 - The crossings check verifies structure only; Gray coding, pulse widths and
@@ -111,10 +120,17 @@ it.
   the frame tag within a stream.
 - Release 1.2: the IR estimate before routing rests on one calibration point;
   the ECO stage routes one untouched net afresh (`eco_reroute.txt`, after
-  DRT-1231 in g06), and with the non-default rules off for its route its
-  three nets keep the kit's spacing, not the rule's, to the clock nets; the
-  grade has no spare cells, so a later change is a functional ECO
-  (doc/integration.rst).
+  DRT-1231 in g06; doc/grade_1200.rst, section Pin access in the ECO route,
+  gives what was found of its cause), and with the non-default rules off for
+  its route its three nets keep the kit's spacing, not the rule's, to the
+  clock nets; the grade has no spare cells, so a later change is a
+  functional ECO (doc/integration.rst).
+- Release 1.3: its trials ran at 3 or 4 threads and its clean-checkout build
+  at 3 threads to the tree stage and 8 from the route on (`runs/w07.rst`);
+  the FFT output register to the trace unit's squarer had 4.7 ps at the tree
+  stage of trial w05 and is held by the repairs' 5 ps margin; the clk_mem
+  balance and the BUFx8 split buffers are the derivative's own and have no
+  run on the other releases; the derivative has no spare cells.
 
 ## Build and test
 
@@ -124,10 +140,11 @@ ASAP7 platform of OpenROAD-flow-scripts, read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci`, run by CI through `.ci/run` | model check, unit benches, reset simulation, the sign-off's function groups, the lock, design and bench checks of releases 1.1 and 1.2, the flow of release 1.0 and of the 1200 grade through global placement with the floorplan check and `signoff run --early` on both; ends with `N passed, M failed` |
+| `make ci`, run by CI through `.ci/run` with `THREADS=12` | model check, unit benches, reset simulation, the sign-off's function groups, the lock, design and bench checks of releases 1.1 and 1.2, the lock of the wide derivative (whose design and bench are release 1.1's, on the same sources and bench), the flow of release 1.0, the 1200 grade and the wide derivative through global placement with the floorplan check and `signoff run --early` on each; ends with `N passed, M failed` |
 | `make views` (or `synth` ... `final`) | release 1.0's stages into `build/penpont_mkr` |
 | `make edge` | release 1.1's patched sources, synthesis, ECO, final and views into `build/penpont_mkr_edge` |
 | `make grade` (`make DESIGN=penpont_mkr_1200 views`) | the 1200 speed grade's stages into `build/penpont_mkr_1200` |
+| `make wide` (`make DESIGN=penpont_mkr_wide views`) | the wide derivative's stages into `build/penpont_mkr_wide`, with the ECO stage's route diff |
 | `make signoff` | every release from a clean checkout, each sign-off and the own scripts (`scripts/signoff.sh`) |
 | `signoff run signoff/NAME.toml` | the full sign-off of one release |
 
@@ -138,7 +155,10 @@ edge` release 1.1's into `build/penpont_mkr_edge/` under the same names, with
 the same SDC, pins, outline and LEF. `make grade` writes the 1200 speed grade's
 views into `build/penpont_mkr_1200/`, with its own SDC
 (`constraints/penpont_mkr_1200_func.sdc`, `_shift.sdc`) and the same pins and
-outline. None is committed.
+outline. `make wide` writes the wide derivative's views into
+`build/penpont_mkr_wide/`, with release 1.0's SDC and pin sides and order in
+its own 223.02 x 111.51 um outline (doc/integration.rst, section Wide
+derivative). None is committed.
 
 | view | file | note |
 |---|---|---|
@@ -147,14 +167,14 @@ outline. None is committed.
 | LEF | `penpont_mkr.lef` | pins on M4 and M5, supplies on M7 |
 | Liberty | `penpont_mkr_ss.lib`, `penpont_mkr_ff.lib` | SS 0.63 V 100 C, FF 0.77 V 0 C; memory arcs are estimates |
 | SDC | `constraints/penpont_mkr_func.sdc`, `penpont_mkr_shift.sdc` | functional mode and scan shift |
-| clock report, worst paths | `runs/r12_*.txt`, `runs/e04_*.txt`, `runs/g08_*.txt` | |
+| clock report, worst paths | `runs/r12_*.txt`, `runs/e04_*.txt`, `runs/g08_*.txt`, `runs/w07_*.txt` | |
 
 ## Documents
 
 `doc/` holds the specification (`spec.rst`), the interface manual
 (`interface.rst`), the unit interfaces (`units.rst`), the integration notes
 for pins, clocks, budgets and power (`integration.rst`), the design review
-(`design_review.rst`), the ECO method (`eco.rst`) and the 1200 speed grade
-(`grade_1200.rst`). `runs/` holds the run
+(`design_review.rst`), the ECO method (`eco.rst`), the 1200 speed grade
+(`grade_1200.rst`) and the wide derivative (`wide.rst`). `runs/` holds the run
 records, `eco/trig_edge/` release 1.1's patch set and `signoff/` the sign-off
 configurations and limits.
