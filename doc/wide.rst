@@ -299,7 +299,7 @@ cells at synthesis, placed          about 62,000             62,120, 67,590
 starting utilization, die           54%, 25,500 um2, 2:1     53.9%, 24,869 um2, 2.000
 utilization routed                                           60.0%
 trigger latency, frame period       295 (300), 256 cycles    295, 256
-DRC, judged markers                 none                     none (default draw, 17,642 stock)
+DRC, judged markers                 none                     none in three draws (default, seeds 2, 3)
 scan shift, reset simulation        every chain, no unknown  8 of 8, pass
 =================================== ======================== =====================================
 

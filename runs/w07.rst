@@ -127,6 +127,11 @@ The derivative's record check passed 18 of 18 against its new row. Its
 mutants check counts the design's own bench alone there and passed with the
 survivors of release 1.0 (6, 20, 26 and the control mutant 103).
 
-@DRC@
+The derivative's GDS (md5 ``0d4056a5b7adff66c68f7257c611ff3c``) had two more
+DRC draws, each at 2 threads with ``--only drc --seed 2`` and ``--seed 3``.
+The deck ran on 56 of the die's 276 windows in each draw and judged no
+marker (18,344 and 18,787 markers in 15 rules that stock blocks break too).
+With the sign-off's default draw (17,642 such markers) that makes three
+draws with no judged marker. Windows that no draw picked were not checked.
 
 

@@ -100,7 +100,7 @@ it.
   every corner.
 - DRC checks 52 of 260 windows per draw. Releases 1.0, 1.1 and 1.2 had three
   draws with no judged marker (1.2's seed 2 and 3 in `runs/g08-drc.rst`);
-  the wide derivative had the default draw only.
+  the wide derivative three draws with no judged marker too (runs/w07.rst).
 - Power comes from zero-delay simulation; the power ratio from one window and
   one seed. The grade's bench clock runs at 833 ps (1 ps resolution).
 - The crossings check verifies structure only; Gray coding, pulse widths and
