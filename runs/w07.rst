@@ -55,16 +55,18 @@ and none of the 568 clock nets changed.
 The clock report at SS, TT and FF (``w07_clock_report.txt``) passed 10 of 10
 at each corner:
 
-================================ ========== ========== ==========
-figure, ps                       SS         TT         FF
-================================ ========== ========== ==========
-gates root, A, F, T              31.0, 84.4, 21.0, 59.4, 15.8, 46.1,
-                                 91.8, 92.9 66.4, 67.5 53.0, 54.1
-latest clk_rf leaf               295.4      219.3      176.9
-clk_rf skew                      48.5       37.0       32.8
-clk_acq, clk_dig skew            19.3, 17.6 14.8, 13.7 12.5, 12.0
-clk_mem, pclk skew               27.8, 9.8  25.2, 7.6  24.2, 6.5
-================================ ========== ========== ==========
+====================== ============ ============ ============
+figure, ps             SS           TT           FF
+====================== ============ ============ ============
+gate root              31.0         21.0         15.8
+gate A                 84.4         59.4         46.1
+gate F                 91.8         66.4         53.0
+gate T                 92.9         67.5         54.1
+latest clk_rf leaf     295.4        219.3        176.9
+clk_rf skew            48.5         37.0         32.8
+clk_acq, clk_dig skew  19.3, 17.6   14.8, 13.7   12.5, 12.0
+clk_mem, pclk skew     27.8, 9.8    25.2, 7.6    24.2, 6.5
+====================== ============ ============ ============
 
 Gate T came 9.3 ps under its tree-stage figure of 102.2 ps, about what the
 trunk rule had saved on the 1200 grade.
