@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # every landing: model, unit benches, the sign-off function group, the release 1.1 and 1200 grade benches, the flow
 # of release 1.0, the 1200 grade and the wide derivative through placement and the early sign-off of each placed
-# database. The wide derivative's sources and bench are release 1.1's, so its design and bench checks are those of
-# release 1.1 and only its lock is checked here.
+# database. The wide derivative's sources and bench are release 1.1's, so its bench check is release 1.1's and only
+# its lock and design are checked here. Where no lock folder stands beside the checkout, as in CI's clean checkout,
+# signoff reports the lock not applicable, and a run of the lock alone would judge nothing and fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,8 +43,8 @@ step "sign-off lock, design and bench of release 1.1" \
   signoff run signoff/penpont_mkr_edge.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_edge
 step "sign-off lock, design and bench of the 1200 grade" \
   signoff run signoff/penpont_mkr_1200.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_1200
-step "sign-off lock of the wide derivative" \
-  signoff run signoff/penpont_mkr_wide.toml --only lock -j "$threads" --out build/signoff/ci_wide
+step "sign-off lock and design of the wide derivative" \
+  signoff run signoff/penpont_mkr_wide.toml --only lock,design -j "$threads" --out build/signoff/ci_wide
 
 # the three placements side by side, each with a third of the threads
 placed() {
