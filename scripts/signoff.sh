@@ -46,8 +46,8 @@ step "idle-to-full standard-cell power ratio" bash scripts/power_ratio.sh "$buil
 release_1_1() {
 edge="${EDGE:-build/penpont_mkr_edge}"
 # Released runs compare their figures with the rows that runs/signoff.csv holds: release 1.0's from r12, release
-# 1.1's from e04 and the 1200 grade's from g08. Only the wide derivative's run records, so no two runs write that
-# file at once.
+# 1.1's from e04, the 1200 grade's from g08 and the wide derivative's from w07. No run here records, so none writes
+# that file.
 step "sign-off of release 1.1, every group in both modes" \
   signoff run signoff/penpont_mkr_edge.toml -D build="$edge" -j "$threads"
 step "reference model of release 1.1" bash -c "cd $edge/src && python3 model/check_model.py"
@@ -97,7 +97,7 @@ step "floorplan check of the 1200 grade's final database" env DESIGN=penpont_mkr
 wide_derivative() {
 wide="${WIDE:-build/penpont_mkr_wide}"
 step "sign-off of the wide derivative, every group in both modes" \
-  signoff run signoff/penpont_mkr_wide.toml -D build="$wide" -j "$threads" --record
+  signoff run signoff/penpont_mkr_wide.toml -D build="$wide" -j "$threads"
 
 wide_reset_sim() {
   local files
