@@ -52,6 +52,7 @@ w04  w02 with BUFx8 splits 62,131 (1) -40.6     -264.4 n/a       n/a      n/a   
 w05  wide, plan as written 62,131 (1) -36.6     -262.2 n/a       n/a      n/a     8,153 (1) w01-w06
 w06  FFT macros under M7   62,131 (1) n/a       n/a    n/a       n/a      n/a     8,153 (1) w01-w06
 w07  wide, fresh clone     67,590     +21.9 (3) n/a    +7.0 (3)  none     0 (12)  9,565     w07
+w08  all four, new machine 67,590     +21.9 (3) n/a    +7.0 (3)  none     0 (12)  9,565     w08
 ==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
 
 (1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
@@ -88,6 +89,9 @@ release commit      run   run's       what                                  verd
                                       (all three releases)                  run 29 passed
 1.3     ``6682ba0`` w07   ``6682ba0`` ``make signoff`` in a fresh clone     ``SIGNOFF PASS``, 28 passed; release
                                       (all four designs)                    run 29 passed
+1.3     ``6682ba0`` w08   ``d7a0946`` ``make signoff`` in a fresh clone     ``SIGNOFF PASS``, 29 passed; release
+                                      on a new machine, the derivative      run 29 passed
+                                      at 12 threads throughout
 ======= =========== ===== =========== ===================================== ======================================
 
 Release 1.0's RTL, constraints and flow at ``45ca5cb`` are those of
@@ -140,4 +144,5 @@ the runs table gives the file name without ``.rst``.
 - ``g08-drc.rst``: two more DRC draws on the 1200 grade's GDS
 - ``w01-w06.rst``: the wide derivative's floorplan and tree-stage trials
 - ``w07.rst``: every release and the wide derivative from a fresh clone
+- ``w08.rst``: the same on a new machine, the derivative at 12 threads
 - ``p01_eco_pin_access.rst``: the 1200 grade's ECO route stopping on a pin

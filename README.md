@@ -34,16 +34,23 @@ THREADS=12` at `6682ba0`, which found every stage built) ended `SIGNOFF
 PASS` for all four configurations: the derivative 28 passed, release 1.0 29,
 release 1.1 30, the 1200 grade 29, and `scripts/signoff.sh` 40 of 40 steps.
 Releases 1.0, 1.1 and 1.2 rebuilt equal to r14, e05 and g08 (netlist, DEF,
-SPEF and GDS without their dates; runs/w07.rst). The release runs (`signoff run signoff/NAME.toml --release`, from the clone, where the lock is compared): release 1.0 `SIGNOFF PASS` 29 passed, release 1.1 30, the 1200 grade 29, the derivative 29 (its record 18 of 18 against w07's row). Release 1.3's
-RTL, constraints and flow are those of `6682ba0`; the commits after it add
-records, documents and pictures.
+SPEF and GDS without their dates; runs/w07.rst). The release runs (`signoff run signoff/NAME.toml --release`, from the clone, where the lock is compared): release 1.0 `SIGNOFF PASS` 29 passed, release 1.1 30, the 1200 grade 29, the derivative 29 (its record 18 of 18 against w07's row). Run w08
+repeated it on a new machine in one fresh clone (`make signoff THREADS=12`
+at `5a7d864`, the sign-off phase at `d7a0946`), with every stage of the
+derivative at 12 threads: `SIGNOFF PASS` for all four (the derivative 29
+passed, its record check 18 of 18 against w07's row; 1.0 29, 1.1 30, the
+grade 29), `scripts/signoff.sh` 40 of 40, releases 1.0 to 1.2 again equal to
+r14, e05 and g08, and release runs of the derivative and the grade 29 each
+(runs/w08.rst). Release 1.3's RTL, constraints and flow are those of
+`6682ba0`; the commits after it add records, documents and pictures, and
+change the CI and sign-off scripts only.
 
 | release | commit | signed off by |
 |---|---|---|
-| 1.0 | `45ca5cb` (RTL, constraints and flow of `4880dc1`) | r12, r14; rebuilt in g08 and w07 with the same final database, netlist and DEF as r14, and the same SPEF and GDS but their dates |
-| 1.1 | `e05e663` | e05, e06; rebuilt in g08 and w07 with the same netlist, DEF, undated SPEF and undated GDS as e05 |
-| 1.2 | `3631be7` | g08; rebuilt in w07 with the same final database, netlist, DEF, undated SPEF and undated GDS |
-| 1.3 | `6682ba0` | w07 |
+| 1.0 | `45ca5cb` (RTL, constraints and flow of `4880dc1`) | r12, r14; rebuilt in g08, w07 and w08 with the same final database, netlist and DEF as r14, and the same SPEF and GDS but their dates |
+| 1.1 | `e05e663` | e05, e06; rebuilt in g08, w07 and w08 with the same netlist, DEF, undated SPEF and undated GDS as e05 |
+| 1.2 | `3631be7` | g08; rebuilt in w07 and w08 with the same final database, netlist, DEF, undated SPEF and undated GDS |
+| 1.3 | `6682ba0` | w07; rebuilt in w08 at 12 threads with the same 18 recorded figures |
 
 The repository holds no tags. Every run is recorded in
 [runs/README.rst](runs/README.rst), with the checksums.
@@ -125,9 +132,9 @@ it.
   its route its three nets keep the kit's spacing, not the rule's, to the
   clock nets; the grade has no spare cells, so a later change is a
   functional ECO (doc/integration.rst).
-- Release 1.3: its trials ran at 3 or 4 threads and its clean-checkout build
-  at 3 threads to the tree stage and 8 from the route on (`runs/w07.rst`);
-  the FFT output register to the trace unit's squarer had 4.7 ps at the tree
+- Release 1.3: its trials ran at 3 or 4 threads; w07 built it at 3 threads
+  to the tree stage and 8 from the route on, and w08 at 12 throughout with
+  the same figures (`runs/w08.rst`); the FFT output register to the trace unit's squarer had 4.7 ps at the tree
   stage of trial w05 and is held by the repairs' 5 ps margin; the clk_mem
   balance and the BUFx8 split buffers are the derivative's own and have no
   run on the other releases; the derivative has no spare cells.
@@ -140,7 +147,7 @@ ASAP7 platform of OpenROAD-flow-scripts, read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci`, run by CI through `.ci/run` with `THREADS=12` | model check, unit benches, reset simulation, the sign-off's function groups, the lock, design and bench checks of releases 1.1 and 1.2, the lock and design checks of the wide derivative (its bench is release 1.1's, on the same sources, so it runs once), the flow of release 1.0, the 1200 grade and the wide derivative through global placement with the floorplan check and `signoff run --early` on each; ends with `N passed, M failed`. signoff compares the lock only where the lock folder stands beside the checkout, and reports it not applicable in CI's clean checkout |
+| `make ci`, run by CI through `.ci/run` with `THREADS=12` (19 min 38 s on a fresh clone with an empty HOME at `d484695`, which failed the derivative's lock-only step, since changed; at `5a7d864` and 3 threads beside a build, 31 min 26 s, 19 passed, 0 failed) | model check, unit benches, reset simulation, the sign-off's function groups, the lock, design and bench checks of releases 1.1 and 1.2, the lock and design checks of the wide derivative (its bench is release 1.1's, on the same sources, so it runs once), the flow of release 1.0, the 1200 grade and the wide derivative through global placement with the floorplan check and `signoff run --early` on each; ends with `N passed, M failed`. signoff compares the lock only where the lock folder stands beside the checkout, and reports it not applicable in CI's clean checkout |
 | `make views` (or `synth` ... `final`) | release 1.0's stages into `build/penpont_mkr` |
 | `make edge` | release 1.1's patched sources, synthesis, ECO, final and views into `build/penpont_mkr_edge` |
 | `make grade` (`make DESIGN=penpont_mkr_1200 views`) | the 1200 speed grade's stages into `build/penpont_mkr_1200` |
