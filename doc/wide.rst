@@ -277,7 +277,11 @@ Run w07 built the derivative in a fresh clone with an empty build folder,
 beside releases 1.0 to 1.2, and ``make signoff`` ended its sign-off with
 ``SIGNOFF PASS``, 28 checks passed, and wrote its row to
 ``runs/signoff.csv``. Every own script of ``scripts/signoff.sh`` passed on
-its database (``runs/w07.rst``).
+its database (``runs/w07.rst``). Run w08 built it again in a fresh clone on
+a new machine, at 12 threads in every stage where w07 had used 3 and 8, and
+its sign-off compared the 18 figures of w07's row and found them equal
+(``SIGNOFF PASS``, 29 passed); its own scripts gave the figures below to the
+last digit (``runs/w08.rst``).
 
 =================================== ======================== =====================================
 figure                              limit                    w07
