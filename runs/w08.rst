@@ -114,7 +114,9 @@ the builds of releases 1.0 and 1.1::
   SIGNOFF PASS penpont_mkr_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The derivative's record check passed 18 of 18 against w07's row, and so did
-the grade's against g08's row. RELEASE_1_0_PLACEHOLDER
-
-Release 1.1's release run was not repeated in w08, since its files equal
-those whose release run passed in w07 (30 passed).
+the grade's against g08's row. Release 1.0's release run was started once
+its database was built, stopped to give release 1.1's route the memory, and
+started again at 2 threads after release 1.1's route; release 1.1's release
+run was started at 6 threads after ``scripts/signoff.sh`` had ended. Their
+files equal those whose release runs passed in w07 (29 and 30 passed).
+Neither had ended when this record was written.
