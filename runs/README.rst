@@ -90,8 +90,8 @@ release commit      run   run's       what                                  verd
 1.3     ``6682ba0`` w07   ``6682ba0`` ``make signoff`` in a fresh clone     ``SIGNOFF PASS``, 28 passed; release
                                       (all four designs)                    run 29 passed
 1.3     ``6682ba0`` w08   ``d7a0946`` ``make signoff`` in a fresh clone     ``SIGNOFF PASS``, 29 passed; release
-                                      on a new machine, the derivative      run 29 passed
-                                      at 12 threads throughout
+                                      on a new machine, the derivative      run 29 passed; releases 1.0 to 1.2
+                                      at 12 threads throughout              again 29, 30 and 29
 ======= =========== ===== =========== ===================================== ======================================
 
 Release 1.0's RTL, constraints and flow at ``45ca5cb`` are those of

@@ -105,18 +105,21 @@ were not touched.
 Release runs
 ------------
 
-From the clone, where the lock is compared, each at 2 threads with an output
-folder of its own (``signoff run signoff/NAME.toml --release -j 2 --out
-build/signoff_release/NAME``). The derivative's and the grade's ran beside
-the builds of releases 1.0 and 1.1::
+From the clone, where the lock is compared, each with an output folder of its
+own (``signoff run signoff/NAME.toml --release -j N --out
+build/signoff_release/NAME``). The derivative's and the grade's ran at 2
+threads beside the builds of releases 1.0 and 1.1. Release 1.0's was started
+once its database was built, stopped to give release 1.1's route the memory,
+and started again at 2 threads after that route. Release 1.1's ran at 6
+threads after ``scripts/signoff.sh`` had ended. Verdicts, from each run's
+``report.json`` (``release`` true)::
 
-  SIGNOFF PASS penpont_mkr_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr-edge: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS penpont_mkr_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The derivative's record check passed 18 of 18 against w07's row, and so did
-the grade's against g08's row. Release 1.0's release run was started once
-its database was built, stopped to give release 1.1's route the memory, and
-started again at 2 threads after release 1.1's route; release 1.1's release
-run was started at 6 threads after ``scripts/signoff.sh`` had ended. Their
-files equal those whose release runs passed in w07 (29 and 30 passed).
-Neither had ended when this record was written.
+Each record check passed against its release's row: 17 of 17 for releases
+1.0 and 1.1, 18 of 18 for the grade (g08's row) and the derivative (w07's
+row). The mutants check counted the design's own bench alone: 27 of 30 and
+19 of 20 caught in each, the survivors of release 1.0.

@@ -40,8 +40,7 @@ at `5a7d864`, the sign-off phase at `d7a0946`), with every stage of the
 derivative at 12 threads: `SIGNOFF PASS` for all four (the derivative 29
 passed, its record check 18 of 18 against w07's row; 1.0 29, 1.1 30, the
 grade 29), `scripts/signoff.sh` 40 of 40, releases 1.0 to 1.2 again equal to
-r14, e05 and g08, and release runs of the derivative and the grade 29 each
-(runs/w08.rst). Release 1.3's RTL, constraints and flow are those of
+r14, e05 and g08, and release runs 29, 30, 29 and 29 again (runs/w08.rst). Release 1.3's RTL, constraints and flow are those of
 `6682ba0`; the commits after it add records, documents and pictures, and
 change the CI and sign-off scripts only.
 
