@@ -146,7 +146,7 @@ ASAP7 platform of OpenROAD-flow-scripts, read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci`, run by CI through `.ci/run` with `THREADS=12` (19 min 38 s on a fresh clone with an empty HOME at `d484695`, which failed the derivative's lock-only step, since changed; at `5a7d864` and 3 threads beside a build, 31 min 26 s, 19 passed, 0 failed) | model check, unit benches, reset simulation, the sign-off's function groups, the lock, design and bench checks of releases 1.1 and 1.2, the lock and design checks of the wide derivative (its bench is release 1.1's, on the same sources, so it runs once), the flow of release 1.0, the 1200 grade and the wide derivative through global placement with the floorplan check and `signoff run --early` on each; ends with `N passed, M failed`. signoff compares the lock only where the lock folder stands beside the checkout, and reports it not applicable in CI's clean checkout |
+| `make ci`, run by CI through `.ci/run` with `THREADS=12` (on a fresh clone of `7e143a6` with an empty HOME: 19 passed, 0 failed, 16 min 44 s) | model check, unit benches, reset simulation, the sign-off's function groups, the lock, design and bench checks of releases 1.1 and 1.2, the lock and design checks of the wide derivative (its bench is release 1.1's, on the same sources, so it runs once), the flow of release 1.0, the 1200 grade and the wide derivative through global placement with the floorplan check and `signoff run --early` on each; ends with `N passed, M failed`. signoff compares the lock only where the lock folder stands beside the checkout, and reports it not applicable in CI's clean checkout |
 | `make views` (or `synth` ... `final`) | release 1.0's stages into `build/penpont_mkr` |
 | `make edge` | release 1.1's patched sources, synthesis, ECO, final and views into `build/penpont_mkr_edge` |
 | `make grade` (`make DESIGN=penpont_mkr_1200 views`) | the 1200 speed grade's stages into `build/penpont_mkr_1200` |
