@@ -18,6 +18,7 @@ export RTL_FILES
 
 TOP := penpont_mkr
 EDGE := build/penpont_mkr_edge
+FIX := build/penpont_mkr_wide_fix
 # the constraints that the block's setup names; the wide derivative takes release 1.0's
 SDC := $(shell sed -n 's/^set sdc_\(func\|shift\) \(.*\)$$/\2/p' $(BLOCK)/setup.tcl)
 LOAD := flow/lib/load.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
@@ -44,6 +45,23 @@ endif
 ifeq ($(DESIGN),penpont_mkr_wide)
 SHARED_BLOCK := flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl scripts/pin_order.tcl tests/pin_order/penpont_mkr.txt
 endif
+# The repaired release takes the wide derivative's block files whole, and its sources are patched again. Its stage
+# inputs are extended here, since the lists above are expanded before SHARED_BLOCK is set.
+ifeq ($(DESIGN),penpont_mkr_wide_fix)
+WIDE_SETUP := flow/penpont_mkr_wide/setup.tcl
+WIDE_CLOCK := flow/penpont_mkr_wide/clock.tcl flow/penpont_mkr_wide/clock_repair.tcl flow/penpont_mkr/clock.tcl \
+  flow/penpont_mkr/clock_repair.tcl
+SYNTH_INPUTS += $(WIDE_SETUP)
+FLOORPLAN_INPUTS += $(WIDE_SETUP) flow/penpont_mkr_wide/floorplan.tcl $(WIDE_CLOCK) scripts/pin_order.tcl \
+  tests/pin_order/penpont_mkr.txt
+PLACE_INPUTS += $(WIDE_SETUP)
+CTS_INPUTS += $(WIDE_SETUP) $(WIDE_CLOCK)
+ROUTE_INPUTS += $(WIDE_SETUP)
+ECO_INPUTS += $(WIDE_SETUP) flow/penpont_mkr_wide/eco.tcl
+FINAL_INPUTS += $(WIDE_SETUP)
+VIEWS_INPUTS += $(WIDE_SETUP)
+$(BUILD)/1_synth.hash: $(FIX)/src/applied
+endif
 
 OPENROAD := openroad -no_init -exit
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(or $(3),$(BUILD))/stage_times.txt
@@ -56,7 +74,7 @@ stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new.$$$$;
 # a recipe that fails leaves no target behind that a later make would take as built
 .DELETE_ON_ERROR:
 
-.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src edge edge-synth edge-change edge-route FORCE
+.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src edge edge-synth edge-change edge-route fix-src FORCE
 all: views
 
 synth: $(BUILD)/1_synth.v
@@ -68,15 +86,17 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
-signoff: grade wide views edge
+signoff: grade wide fix views edge
 	bash scripts/signoff.sh
 # The 1200 grade and the wide derivative in a make of their own; BUILD and RTL_FILES of this one are exported and
 # would win over their defaults.
-.PHONY: grade wide
+.PHONY: grade wide fix
 grade: edge-src
 	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_1200 views
 wide: edge-src
 	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_wide views
+fix: fix-src
+	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_wide_fix views
 views: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib
 
 HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 5_eco.hash 6_final.hash 6_views.hash)
@@ -117,7 +137,7 @@ $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib &: $(BUILD)/6_
 
 # The wide derivative's ECO stage routes only the nets that it changes, with the non-default rules on; the nets
 # whose wiring changed are counted, and a clock net among them fails the stage.
-ifeq ($(DESIGN),penpont_mkr_wide)
+ifneq ($(filter $(DESIGN),penpont_mkr_wide penpont_mkr_wide_fix),)
 views: $(BUILD)/5_eco_route_diff.txt
 endif
 $(BUILD)/5_eco_route_diff.txt: $(BUILD)/5_eco.odb $(BUILD)/5_route.odb scripts/route_diff.py
@@ -150,6 +170,20 @@ $(EDGE)/src/applied: $(EDGE)/src.hash
 	cp -r rtl tb tests model models design.json $(EDGE)/src/
 	for patch in $(EDGE_PATCHES); do \
 	  patch -p1 -s -d $(EDGE)/src < eco/trig_edge/$$patch.patch; \
+	done
+	touch $@
+
+# the repaired release: release 1.1's patched sources copied and patched again by eco/repairs/
+FIX_PATCHES := $(sort $(wildcard eco/repairs/*.patch))
+fix-src: $(FIX)/src/applied
+$(FIX)/src.hash: FORCE
+	@mkdir -p $(FIX); $(call stamp,$@,$(EDGE_SOURCES) $(FIX_PATCHES))
+$(FIX)/src/applied: $(FIX)/src.hash $(EDGE)/src/applied
+	rm -rf $(FIX)/src
+	cp -r $(EDGE)/src $(FIX)/src
+	rm $(FIX)/src/applied
+	for patch in $(FIX_PATCHES); do \
+	  patch -p1 -s -d $(FIX)/src < $$patch; \
 	done
 	touch $@
 

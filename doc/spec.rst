@@ -162,8 +162,9 @@ Frame k (k = 0, 1, ...) after a stream start covers samples S + kN/2 to
 S + kN/2 + N - 1, where S is the timestamp of the first sample. Every sample
 after the first N/2 falls in two frames. Frame k opens when its first sample
 is taken and is complete when its last sample is taken. The input unit numbers
-frames with a 16-bit frame tag that increments for every frame opened and is
-cleared only by rst_rf_n.
+frames with a 16-bit frame tag that increments for every frame opened, skips
+one value between streams in the one case given in section Peak and markers,
+and is cleared only by rst_rf_n.
 
 Overlap buffer
 --------------
@@ -406,10 +407,13 @@ of one stream reach it with consecutive tags (modulo 2^16), the frames that a
 stop cuts off included, whose pulse the alignment unit drops. The last frame
 opened in a stream is never read, because its reading starts only when the
 next frame opens, so the first frame of the next stream comes at least two
-tags after the last frame that reached the trace unit. A frame is therefore
-the first of its stream when it is the first frame since rst_rf_n, or when
-its tag is not the tag of the previous frame plus 1. This holds however soon
-a new stream starts after a stop. The result is taken at the frame's last bin
+tags after the last frame that reached the trace unit. Once 2^16 frames have
+opened without being read, the next tag would follow that frame again, so the
+input unit, while it waits for a stream start, skips one tag when the next tag
+is that of the last frame read plus 1. A frame is therefore the first of its
+stream when it is the first frame since rst_rf_n, or when its tag is not the
+tag of the previous frame plus 1. This holds however soon a new stream starts
+after a stop and however many frames open between two streams. The result is taken at the frame's last bin
 and held in a register until the frame is decided, and the edge term acts
 only at the decision, so a flag that has been decided is not changed while
 the record unit waits for it.
