@@ -73,7 +73,7 @@ foreach {name box} [list core $core die $die] {
 }
 
 # die area against the bound of the design's limits
-set limits signoff/$::env(DESIGN).limits.toml
+set limits signoff/[expr {[info exists limits_design] ? $limits_design : $::env(DESIGN)}].limits.toml
 set area_max ""
 if {[file exists $limits]} {
   set handle [open $limits]

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# every landing: model, unit benches, the sign-off function group, the release 1.1 and 1200 grade benches, the flow
-# of release 1.0, the 1200 grade and the wide derivative through placement and the early sign-off of each placed
-# database. The wide derivative's sources and bench are release 1.1's, so its bench check is release 1.1's and only
+# every landing: model, unit benches, the sign-off function group, the benches of release 1.1, the 1200 grade and
+# release 1.4, the flow of release 1.0, the 1200 grade, the wide derivative and release 1.4 through placement and
+# the early sign-off of each placed database. The wide derivative's sources and bench are release 1.1's, so its bench check is release 1.1's and only
 # its lock and design are checked here. Where no lock folder stands beside the checkout, as in CI's clean checkout,
 # signoff reports the lock not applicable, and a run of the lock alone would judge nothing and fail.
 set -uo pipefail
@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 unset BUILD RTL_FILES DESIGN
 
 threads="${THREADS:-8}"
-third=$(( threads > 2 ? threads / 3 : 1 ))
+quarter=$(( threads > 3 ? threads / 4 : 1 ))
 passed=0
 failed=0
 failures=()
@@ -45,8 +45,12 @@ step "sign-off lock, design and bench of the 1200 grade" \
   signoff run signoff/penpont_mkr_1200.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_1200
 step "sign-off lock and design of the wide derivative" \
   signoff run signoff/penpont_mkr_wide.toml --only lock,design -j "$threads" --out build/signoff/ci_wide
+step "release 1.4 sources patched from release 1.1" make fix-src
+step "reference model of release 1.4" bash -c "cd build/penpont_mkr_wide_fix/src && python3 model/check_model.py"
+step "sign-off lock, design and bench of release 1.4" \
+  signoff run signoff/penpont_mkr_wide_fix.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_fix
 
-# the three placements side by side, each with a third of the threads
+# the four placements side by side, each with a quarter of the threads
 placed() {
   local job=$1 log=$2 status
   wait "$job"
@@ -55,15 +59,18 @@ placed() {
   return $status
 }
 mkdir -p build
-make place THREADS="$third" > build/ci_place.log 2>&1 &
+make place THREADS="$quarter" > build/ci_place.log 2>&1 &
 release_place=$!
-make DESIGN=penpont_mkr_1200 place THREADS="$third" > build/ci_place_1200.log 2>&1 &
+make DESIGN=penpont_mkr_1200 place THREADS="$quarter" > build/ci_place_1200.log 2>&1 &
 grade_place=$!
-make DESIGN=penpont_mkr_wide place THREADS="$third" > build/ci_place_wide.log 2>&1 &
+make DESIGN=penpont_mkr_wide place THREADS="$quarter" > build/ci_place_wide.log 2>&1 &
 wide_place=$!
+make DESIGN=penpont_mkr_wide_fix place THREADS="$quarter" > build/ci_place_fix.log 2>&1 &
+fix_place=$!
 step "flow through global placement and floorplan check" placed $release_place build/ci_place.log
 step "flow of the 1200 grade through global placement and floorplan check" placed $grade_place build/ci_place_1200.log
 step "flow of the wide derivative through global placement and floorplan check" placed $wide_place build/ci_place_wide.log
+step "flow of release 1.4 through global placement and floorplan check" placed $fix_place build/ci_place_fix.log
 
 step "early sign-off of the placed database" \
   signoff run signoff/penpont_mkr.toml --early build/penpont_mkr/3_place.odb -j "$threads"
@@ -71,12 +78,16 @@ step "early sign-off of the 1200 grade's placed database" \
   signoff run signoff/penpont_mkr_1200.toml --early build/penpont_mkr_1200/3_place.odb -j "$threads"
 step "early sign-off of the wide derivative's placed database" \
   signoff run signoff/penpont_mkr_wide.toml --early build/penpont_mkr_wide/3_place.odb -j "$threads"
+step "early sign-off of release 1.4's placed database" \
+  signoff run signoff/penpont_mkr_wide_fix.toml --early build/penpont_mkr_wide_fix/3_place.odb -j "$threads"
 step "SLVT share and utilization at placement" \
   env DB=build/penpont_mkr/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
 step "SLVT share and utilization of the 1200 grade at placement" \
   env DESIGN=penpont_mkr_1200 DB=build/penpont_mkr_1200/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
 step "SLVT share and utilization of the wide derivative at placement" \
   env DESIGN=penpont_mkr_wide DB=build/penpont_mkr_wide/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
+step "SLVT share and utilization of release 1.4 at placement" \
+  env DESIGN=penpont_mkr_wide_fix DB=build/penpont_mkr_wide_fix/3_place.odb openroad -no_splash -exit scripts/cell_share.tcl
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"

@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-# The four designs run side by side, each with a quarter of the threads and a log of its own; their counts are
+# The five designs run side by side, each with a fifth of the threads and a log of its own; their counts are
 # added at the end.
 release_1_0() {
 step "sign-off of release 1.0, every group in both modes" signoff run signoff/penpont_mkr.toml -D build="$build" -j "$threads"
@@ -124,10 +124,42 @@ step "cross-block paths of the wide derivative" env DESIGN=penpont_mkr_wide DB="
   SPEF="$wide/6_final.spef" openroad -no_splash -exit scripts/cross_paths.tcl
 }
 
+# release 1.4, release 1.1's sources with the three repairs of eco/repairs/, laid out afresh in release 1.3's outline
+release_1_4() {
+fix="${FIX:-build/penpont_mkr_wide_fix}"
+step "sign-off of release 1.4, every group in both modes" \
+  signoff run signoff/penpont_mkr_wide_fix.toml -D build="$fix" -j "$threads"
+step "reference model of release 1.4" bash -c "cd $fix/src && python3 model/check_model.py"
+
+fix_reset_sim() {
+  local files
+  files=$(python3 -c 'import json; print(" ".join(json.load(open("flow/penpont_mkr_wide_fix/design.json"))["files"]))') \
+    && [ -n "$files" ] || { echo "no RTL files in flow/penpont_mkr_wide_fix/design.json"; return 1; }
+  # shellcheck disable=SC2086
+  BUILD_DIR="$PWD/build/reset_sim_fix" bash scripts/reset_sim.sh $files
+}
+step "four-state reset simulation of release 1.4" fix_reset_sim
+step "scan shift through every chain of release 1.4's routed netlist" \
+  env DESIGN=penpont_mkr_wide_fix SCAN_BUILD=build/scan_shift_fix bash scripts/scan_shift.sh "$fix/6_final.odb"
+for corner in ss tt ff; do
+  step "clock report of release 1.4 at $corner" env DESIGN=penpont_mkr_wide_fix DB="$fix/6_final.odb" CORNER=$corner \
+    SPEF="$fix/6_final.spef" openroad -no_splash -exit scripts/clock_report.tcl
+done
+step "SLVT share and utilization of release 1.4" \
+  env DESIGN=penpont_mkr_wide_fix DB="$fix/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
+step "idle-to-full standard-cell power ratio of release 1.4" env DESIGN=penpont_mkr_wide_fix \
+  POWER_BUILD=build/power_ratio_fix bash scripts/power_ratio.sh "$fix/6_final.v" "$fix/6_final.spef"
+step "floorplan check of release 1.4's final database" env DESIGN=penpont_mkr_wide_fix BUILD="$fix" \
+  CHECK_DB="$fix/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+step "trunk rule of release 1.4" env DB="$fix/6_final.odb" openroad -python -exit scripts/ndr_report.py
+step "cross-block paths of release 1.4" env DESIGN=penpont_mkr_wide_fix DB="$fix/6_final.odb" \
+  SPEF="$fix/6_final.spef" openroad -no_splash -exit scripts/cross_paths.tcl
+}
+
 logs=build/signoff_logs
 mkdir -p "$logs"
-threads=$(( (threads + 3) / 4 ))
-for group in release_1_0 release_1_1 grade_1200 wide_derivative; do
+threads=$(( (threads + 4) / 5 ))
+for group in release_1_0 release_1_1 grade_1200 wide_derivative release_1_4; do
   rm -f "$logs/$group.count" "$logs/$group.failures"
   (
     "$group"
@@ -136,7 +168,7 @@ for group in release_1_0 release_1_1 grade_1200 wide_derivative; do
   ) > "$logs/$group.log" 2>&1 &
 done
 wait
-for group in release_1_0 release_1_1 grade_1200 wide_derivative; do
+for group in release_1_0 release_1_1 grade_1200 wide_derivative release_1_4; do
   cat "$logs/$group.log"
   if [ ! -s "$logs/$group.count" ]; then
     failed=$((failed + 1))

@@ -1,0 +1,60 @@
+===========
+Release 1.4
+===========
+
+Release 1.4 is the wide derivative (release 1.3) with three repairs of the
+function. It has release 1.1's function with those repairs, release 1.0's
+clocks, constraints and targets, and release 1.3's outline, pin places, flow
+and limits. It is laid out afresh from synthesis to GDS.
+
+``make fix-src`` copies release 1.1's patched sources
+(``build/penpont_mkr_edge/src``, written by ``make edge-src``) into
+``build/penpont_mkr_wide_fix/src`` and applies the patch set in
+``eco/repairs``: ``rtl.patch`` for the RTL, ``bench.patch`` for the
+testbench, ``cases.patch`` for the case generator and the cases it writes,
+and ``model.patch`` for the reference model. ``make fix`` (``make
+DESIGN=penpont_mkr_wide_fix views``) builds the layout into
+``build/penpont_mkr_wide_fix`` from the block folder
+``flow/penpont_mkr_wide_fix``, whose files take the wide derivative's whole.
+It is signed off with ``signoff/penpont_mkr_wide_fix.toml``, which includes
+the specification's limits for the 2:1 outline
+(``signoff/penpont_mkr_wide.limits.toml``). Releases 1.0 to 1.3 are built
+from their own files as before and keep their function.
+
+Repairs
+=======
+
+============================ ============ =========================================================
+rule                         unit         the design
+============================ ============ =========================================================
+CNT_FRAMES counts every      record       A record dropped at the join of results and event fields,
+record assembled                          or at the full field queue, adds to CNT_FRAMES as it adds
+                                          to CNT_REC_LOST. A record lost in the crossing was counted
+                                          at its launch.
+an access that waits across  registers    A transfer that the crossing reset sends back keeps the
+rst_rf_n is carried out                   outcome decided when it first waited, and the reset
+after the release                         configuration holds no window against a waiting write.
+the first frame of a stream  input        While the input unit waits for a stream start, it skips
+has no previous frame                     one tag when the next tag would follow the last frame
+                                          read, so a new stream never continues the tags of the
+                                          last decided frame.
+============================ ============ =========================================================
+
+The rules are those of the Penpont-MKR interface manual, sections Registers
+(CNT_FRAMES), Resets and Table access, and of the Penpont-MKR specification,
+section Peak and markers.
+
+Layout
+======
+
+Release 1.4 is a new layout run and not an ECO on release 1.3's routed
+database. Release 1.3 has no spare cells, so an ECO there would take the
+method of release 1.1 (doc/eco.rst): new cells placed into gaps, new
+registers outside the scan chains and the router's pass over untouched
+nets. A new run of the same flow re-places the small changes with the rest,
+stitches every register into the chains and closes timing with the flow's
+own repairs. The outline and pins are held at release 1.3's: the floorplan
+keeps its 397 rows (223.02 x 111.51 um), so the block replaces release 1.3
+at the top without a new outline. The repaired netlist is 27 um2 smaller
+than release 1.3's, for which 54% is nearest to 396 rows, so the setup asks
+for 53.8%.
