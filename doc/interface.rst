@@ -310,11 +310,11 @@ down-converter must hold ``rf_iq_valid`` low until both and for two cycles
 more.
 
 After the stream start, a sample that comes one cycle after the previous one,
-or ``rf_iq_valid`` low in two consecutive cycles, is a stream break. A break
-stops intake as a switch-off does (specification, section RF channel), sets
-STATUS bit 1 and increments CNT_BREAKS. Intake resumes only after RF_ON has
-been cleared and set again and a new stream start has come. Each switch-on can
-give one break at most.
+or ``rf_iq_valid`` low in two consecutive cycles, is a stream break. A sample
+that makes a break is not taken. A break stops intake as a switch-off does
+(specification, section RF channel), sets STATUS bit 1 and increments
+CNT_BREAKS. Intake resumes only after RF_ON has been cleared and set again and
+a new stream start has come. Each switch-on can give one break at most.
 
 RF trigger
 ==========
@@ -335,12 +335,12 @@ N + 44 cycles (300 at N = 256). Frames that drain after a switch-off or a
 break give their pulse as usual. A frame that is discarded or lost in a reset
 gives none.
 
-L_trig is N + 39 cycles, 295 at N = 256, in releases 1.0 and 1.1
-(specification, section RF trigger latency). The 1200 speed grade has release
-1.1's RTL, so it has the same L_trig of 295 clk_rf cycles, against the same
-limit of N + 44 = 300, and gives one frame every 256 cycles. Its cycle is
-833.3 ps rather than 941 ps, so the pulse comes 245.8 ns after the edge that
-takes the last sample, against 277.6 ns.
+L_trig is 166 cycles at N = 128, 295 at N = 256 and 556 = N + 44 at N = 512,
+in releases 1.0 and 1.1 (specification, section RF trigger latency). The 1200
+speed grade has release 1.1's RTL, so it has the same L_trig of 295 clk_rf
+cycles, against the same limit of N + 44 = 300, and gives one frame every 256
+cycles. Its cycle is 833.3 ps rather than 941 ps, so the pulse comes 245.8 ns
+after the edge that takes the last sample, against 277.6 ns.
 
 Event links
 ===========
@@ -354,16 +354,20 @@ the transfer.
 
 While the link's copy of RF_ON is 0, ready is high and each event is taken,
 dropped and counted in CNT_ACQ_OFF or CNT_DIG_OFF. While it is 1, ready is high
-when the link's FIFO has room. The FIFO holds 8 events. The events in it are
+when the link's FIFO has room. The FIFO holds 8 events besides the one that
+waits at its head, so a link takes 9 before ready falls. The events in it are
 placed in frames by the alignment unit as the specification, section
 Placement, gives, and the outcome appears in the record fields and in the
 clk_rf counters of the link.
 
 An event reaches the alignment unit at most 16 clk_rf cycles after the edge of
 its transfer, when no earlier event of its link is waiting. The delay varies
-with the phase of the two clocks. A testbench that transfers an event within
-this delay before a frame of the event opens or closes accepts the outcome for
-either side of that edge.
+with the phase of the two clocks. Each later event of the link is handled at
+most 4 clk_rf cycles after the one before it. A testbench that transfers an
+event within 16 clk_rf cycles before a frame of the event opens or closes
+accepts the outcome for either side of that edge. A testbench also accepts
+either outcome for an event whose frame opens within 8 clk_rf cycles before a
+stream break or before the assertion of rst_rf_n or of the link's reset.
 
 Record stream
 =============
@@ -437,8 +441,9 @@ only. A write carries all 32 bits.
 A register answered in pclk completes in the first cycle of the access phase.
 An access answered in clk_rf or clk_mem crosses a bridge and holds
 ``apb_pready`` low until the far side answers. A register access over a bridge
-waits a few cycles of both clocks and does not depend on the data path. A
-table access can wait longer, as section Table access gives.
+holds ``apb_pready`` low for at most 4 pclk cycles once the release of both
+sides' resets has reached the logic (section Resets), and does not depend on
+the data path. A table access can wait longer, as section Table access gives.
 
 These transfers complete with ``apb_pslverr`` high, change nothing and read 0:
 
@@ -496,7 +501,7 @@ Bits outside a register's field read 0 and are ignored on write. The column
      - pclk, from clk_rf
      - bit 0 is set from the time clk_rf takes a snapshot until both units
        have loaded it, and bit 1 is set by a stream break and cleared when
-       RF_ON is set
+       RF_ON changes from 0 to 1
    * - 0x010
      - START_TS_LO
      - 31:0
@@ -694,10 +699,13 @@ of the next frame that the input unit will open.
 The window and trace units each keep a shadow copy of the configuration. Each
 loads the snapshot when the first sample (window unit) or the first bin (trace
 unit) of a frame whose tag is at or after the snapshot's tag reaches it. A tag
-f is at or after a tag s when (f - s) modulo 2^16 is below 2^15. A unit that
-holds no frame loads the snapshot at once. Both units therefore change over at
-the same frame, and no record mixes two configurations. Record bit 79 is set
-in the first record whose frame used a newly loaded snapshot.
+f is at or after a tag s when (f - s) modulo 2^16 is below 2^15. When no frame
+is in flight in the input, window, FFT and trace units, both units load the
+snapshot at once. Both units therefore change over at the same frame, and no
+record mixes two configurations. Record bit 79 is set in the record of the
+first frame under a newly loaded snapshot. When that frame gives no record, no
+record carries it. The reset configuration that rst_rf_n restores sets no
+bit 79.
 
 The commit write completes when clk_rf has taken the snapshot. A further
 commit waits until both units have loaded the previous snapshot.
@@ -802,6 +810,8 @@ before a reset reaches the logic behind a port may be lost.
        channel on, the input unit waits for a new stream start, which has the
        timestamp START_TS again.
        Records in the ring and in the output register are kept and sent.
+       The first record after the release has bit 80 clear unless a record
+       is lost after the release.
    * - rst_acq_n, rst_dig_n
      - That link's queued events are lost and CNT_ACQ_OFF or CNT_DIG_OFF is
        cleared. Its clk_rf counters are kept. The other link and the RF path
@@ -810,8 +820,11 @@ before a reset reaches the logic behind a port may be lost.
      - The ring and its history are emptied, and a record on the stream is
        abandoned without ``rec_tlast``. A record that clk_rf has requested and
        clk_mem has not acknowledged is ended on the clk_rf side and counted in
-       CNT_REC_LOST, and the frame in flight ends. Records of later frames are
-       written as usual, and the next one has bit 80 set.
+       CNT_REC_LOST, and the frame in flight ends. A record that becomes
+       ready while the record crossing is in reset is dropped and counted in
+       CNT_REC_LOST, except that the last one can be written after the
+       release. Records of later frames are written as usual, and the next
+       one has bit 80 set.
    * - rst_apb_n
      - The pclk registers return to their reset values. RF_ON returns to 0, so
        the channel is switched off as if software had cleared it. An APB

@@ -574,20 +574,22 @@ RF trigger latency
 ==================
 
 The latency is counted from the frame's last sample. Its window input comes
-6 cycles after it is taken, and the FFT's last bin N + 19 cycles after its
-last input (N - 1 inherent, eight butterfly registers and three multipliers
-of four cycles).
+6 cycles after it is taken, and the FFT's last bin N - 1 + log2 N + 4m cycles
+after its last input. Of these, N - 1 are inherent, one is the register of
+each of the log2 N butterfly stages, and four belong to each of the m
+multipliers, which are three at N = 128 and 256 and four at N = 512 (section
+Stages).
 
-================================================= ======== ========
-step                                              plan     N = 256
-================================================= ======== ========
-port register to window input                     6        6
-window multiply                                   3        3
-FFT, last input to last bin                       N + 19   275
-power and level                                   8        8
-compare, frame-end decision, output register      3        3
-total                                             N + 39   295
-================================================= ======== ========
+============================================ =================== ======= ======= =======
+step                                         cycles              N = 128 N = 256 N = 512
+============================================ =================== ======= ======= =======
+port register to window input                6                   6       6       6
+window multiply                              3                   3       3       3
+FFT, last input to last bin                  N - 1 + log2 N + 4m 146     275     536
+power and level                              8                   8       8       8
+compare, frame-end decision, output register 3                   3       3       3
+total                                                            166     295     556
+============================================ =================== ======= ======= =======
 
 The measured value is given by the bench as ``FIGURE trigger_latency_cycles``.
 
