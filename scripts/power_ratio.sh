@@ -23,6 +23,16 @@ fail() {
   exit 1
 }
 
+# A figure that is missing or not a number stops the script, so that it never prints as zero.
+figure() {
+  local name=$1 pattern=$2 text=$3 source=$4 value
+  value=$(awk -v name="$name" '{ for (i = 1; i < NF; i++) if ($i == name) print $(i + 1) }' <<< "$text")
+  [[ "$value" =~ $pattern ]] || fail "no $name figure in $source"
+  figure_value=$value
+}
+decimal='^[0-9]+\.[0-9]+$'
+count='^[0-9]+$'
+
 # inputs and tools
 for file in "$netlist" "$spef" "$sdc" tb/penpont_mkr_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"
@@ -71,7 +81,8 @@ for run in idle workload; do
   cutter=$!
   simulated=1
   # shellcheck disable=SC2086
-  "$work/obj/bench" $plusargs +period_ns="$period_ns" +power_vcd="$pipe" > "$work/$run.sim.log" 2>&1 3>&- || simulated=0
+  "$work/obj/bench" $plusargs +period_ns="$period_ns" +power_vcd="$pipe" +power_window_ps="$window_ps" \
+    > "$work/$run.sim.log" 2>&1 3>&- || simulated=0
   exec 3>&-
   cut=1
   wait "$cutter" || cut=0
@@ -81,6 +92,26 @@ for run in idle workload; do
     || fail "$run run ($plusargs) failed its checks, see $work/$run.sim.log"
   [ "$cut" = 1 ] || fail "$run window not cut: $(cat "$work/$run.window.log")"
 done
+
+# link events inside the idle window
+log="$work/idle.sim.log"
+result=$(grep "^WINDOW " "$log" || true)
+[ "$(wc -l <<< "$result")" = 1 ] && [ -n "$result" ] || fail "no single WINDOW line in $log"
+figure from_ps "$count" "$result" "$log"; events_from=$figure_value
+figure length_ps "$count" "$result" "$log"; events_length=$figure_value
+figure acq_events "$count" "$result" "$log"; acq_events=$figure_value
+figure dig_events "$count" "$result" "$log"; dig_events=$figure_value
+figure acq_offering '^[01]$' "$result" "$log"; acq_offering=$figure_value
+figure dig_offering '^[01]$' "$result" "$log"; dig_offering=$figure_value
+figure from "$count" "$(grep -o 'copied from [0-9]* ps' "$work/idle.window.log")" "$work/idle.window.log"
+[ "$events_from" = "$figure_value" ] && [ "$events_length" = "$window_ps" ] \
+  || fail "the bench counted events from $events_from ps for $events_length ps, the window is $figure_value ps for $window_ps ps"
+[ "$acq_events" -gt 0 ] && [ "$dig_events" -gt 0 ] \
+  || fail "a link took no event in the idle window ($acq_events analog, $dig_events digital), see $log"
+[ "$acq_offering" = 1 ] && [ "$dig_offering" = 1 ] \
+  || fail "events were no longer offered at the end of the idle window (analog $acq_offering, digital $dig_offering)"
+acq_rate=$(awk -v n="$acq_events" -v t="$window_ps" 'BEGIN { printf "%.1f", n * 1e6 / t }')
+dig_rate=$(awk -v n="$dig_events" -v t="$window_ps" 'BEGIN { printf "%.1f", n * 1e6 / t }')
 
 # power of each window at the typical corner, both at once
 runs=(idle workload)
@@ -106,16 +137,6 @@ judge() {
     verdict=FAIL
   fi
 }
-
-# A figure that is missing or not a number stops the script, so that it never prints as zero.
-figure() {
-  local name=$1 pattern=$2 text=$3 source=$4 value
-  value=$(awk -v name="$name" '{ for (i = 1; i < NF; i++) if ($i == name) print $(i + 1) }' <<< "$text")
-  [[ "$value" =~ $pattern ]] || fail "no $name figure in $source"
-  figure_value=$value
-}
-decimal='^[0-9]+\.[0-9]+$'
-count='^[0-9]+$'
 
 echo "power ratio: $netlist with $spef, TT corner, $sdc, propagated clocks, clk_rf at $period_ns ns in the bench"
 declare -A power memories block macros
@@ -146,6 +167,8 @@ done
 ratio=$(awk -v i="${power[idle]}" -v w="${power[workload]}" 'BEGIN { printf "%.2f", (w > 0 ? 100 * i / w : 1000) }')
 judge "$ratio <= $limit_pct"
 printf 'ratio     %8.2f%% idle to workload, limit %d%%: %s\n' "$ratio" "$limit_pct" "$verdict"
+printf 'events    %d analog (%s per us) and %d digital (%s per us) dropped in the idle window, offered to its end\n' \
+  "$acq_events" "$acq_rate" "$dig_events" "$dig_rate"
 echo "runtime $(($(date +%s) - started)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -301,10 +301,10 @@ def workload():
 
 def idle():
     case = Case("idle", 12)
-    case.param("acq_off_events", 40)
-    case.param("dig_off_events", 30)
+    case.param("acq_off_events", 1000)
+    case.param("dig_off_events", 800)
     case.param("idle_ns", 4000)
-    case.counters.update({"acq_off": 40, "dig_off": 30})
+    case.counters.update({"acq_off": 1000, "dig_off": 800})
     case.param("watchdog_us", 40)
     case.write()
 
