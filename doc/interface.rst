@@ -753,8 +753,8 @@ falls in, and a commit selects the window that its CFG_WINDOW value addresses
 (specification, section Window). At N = 256, for example, the numbers 0 and 2
 select the same window. Before the first commit, and after rst_rf_n, the
 selected window is that of the reset configuration. The reset configuration
-counts as no loaded snapshot for the wait of a window write. APB has no access to the
-record banks.
+counts as no loaded snapshot for the wait of a window write. APB has no access
+to the record banks.
 
 Resets
 ======
@@ -793,10 +793,11 @@ only, and rst_rf_n alone does not interrupt the stream.
 
 An access that waits on a bridge when the far side's reset is asserted is
 carried out after the release. It keeps the outcome decided when it first
-started to wait, so a window write that waited is not refused because
-rst_rf_n returned the selected window to that of the reset configuration. A write that had already reached the far side
-is then carried out a second time, with the same result. Transfers accepted
-before a reset reaches the logic behind a port may be lost.
+started to wait, so a window write that waited is not refused because rst_rf_n
+returned the selected window to that of the reset configuration. A write that
+had already reached the far side is then carried out a second time, with the
+same result. Transfers accepted before a reset reaches the logic behind a port
+may be lost.
 
 .. list-table::
    :header-rows: 1

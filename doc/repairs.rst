@@ -11,8 +11,8 @@ and limits. It is laid out afresh from synthesis to GDS.
 (``build/penpont_mkr_edge/src``, written by ``make edge-src``) into
 ``build/penpont_mkr_wide_fix/src`` and applies the patch set in
 ``eco/repairs``: ``rtl.patch`` for the RTL, ``bench.patch`` for the
-testbench, ``cases.patch`` for the case generator and the cases it writes,
-and ``model.patch`` for the reference model. ``make fix`` (``make
+testbench and ``cases.patch`` for the case generator and the cases it
+writes. The reference model needs no change. ``make fix`` (``make
 DESIGN=penpont_mkr_wide_fix views``) builds the layout into
 ``build/penpont_mkr_wide_fix`` from the block folder
 ``flow/penpont_mkr_wide_fix``, whose files take the wide derivative's whole.

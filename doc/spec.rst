@@ -413,10 +413,10 @@ input unit, while it waits for a stream start, skips one tag when the next tag
 is that of the last frame read plus 1. A frame is therefore the first of its
 stream when it is the first frame since rst_rf_n, or when its tag is not the
 tag of the previous frame plus 1. This holds however soon a new stream starts
-after a stop and however many frames open between two streams. The result is taken at the frame's last bin
-and held in a register until the frame is decided, and the edge term acts
-only at the decision, so a flag that has been decided is not changed while
-the record unit waits for it.
+after a stop and however many frames open between two streams. The result is
+taken at the frame's last bin and held in a register until the frame is
+decided, and the edge term acts only at the decision, so a flag that has been
+decided is not changed while the record unit waits for it.
 
 The flags leave as the RF trigger given in the Penpont-MKR interface manual,
 section RF trigger, and are written to record bits 76 to 72. The edge mode
