@@ -12,7 +12,9 @@ and limits. It is laid out afresh from synthesis to GDS.
 ``build/penpont_mkr_wide_fix/src`` and applies the patch set in
 ``eco/repairs``: ``rtl.patch`` for the RTL, ``bench.patch`` for the
 testbench and ``cases.patch`` for the case generator and the cases it
-writes. The reference model needs no change. ``make fix`` (``make
+writes. The reference model is release 1.1's. It models neither the
+counters, APB nor the frame tags, so the case generator gives the expected
+results of the three new tests. ``make fix`` (``make
 DESIGN=penpont_mkr_wide_fix views``) builds the layout into
 ``build/penpont_mkr_wide_fix`` from the block folder
 ``flow/penpont_mkr_wide_fix``, whose files take the wide derivative's whole.
