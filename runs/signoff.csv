@@ -61,3 +61,19 @@ penpont_mkr_wide,setup_slack_ns,0.021905
 penpont_mkr_wide,synth_cells,62120
 penpont_mkr_wide,timed_endpoints,43828
 penpont_mkr_wide,wire_length_um,314622
+penpont_mkr_wide_fix,bench_frame_cycles,256
+penpont_mkr_wide_fix,bench_trigger_latency_cycles,295
+penpont_mkr_wide_fix,cell_area_um2,9345.56
+penpont_mkr_wide_fix,core_area_um2,22979.4
+penpont_mkr_wide_fix,die_area_um2,24869
+penpont_mkr_wide_fix,die_aspect,2
+penpont_mkr_wide_fix,excepted_endpoints,3144
+penpont_mkr_wide_fix,exceptions,80
+penpont_mkr_wide_fix,hold_slack_ns,0.0062
+penpont_mkr_wide_fix,max_delays_ns,15.791
+penpont_mkr_wide_fix,period_ns,0.941
+penpont_mkr_wide_fix,power_mw,61.802
+penpont_mkr_wide_fix,setup_slack_ns,0.019654
+penpont_mkr_wide_fix,synth_cells,61750
+penpont_mkr_wide_fix,timed_endpoints,43844
+penpont_mkr_wide_fix,wire_length_um,305881

@@ -58,8 +58,13 @@ reason = "scan chains are stitched after placement; test_mode only opens the clo
 registers = ["u_align.field_offset*", "u_trace.u_cordic.queue*"]
 reason = "arrays mapped as memories by synthesis; names follow its word layout, so what they feed is compared by the random runs"
 
-# Release 1.1 also lists the FFT's fourth and fifth delay lines (u_fft.u_delay4.taps*, u_fft.u_delay5.taps*), which
-# its ECO netlist needed. This release is synthesized afresh, as the wide derivative is, whose database passes without them.
+# This release's synthesis packs the FFT's fourth and fifth delay lines into words of 96 bits, where releases 1.0 to
+# 1.3 have words of 384 and 336 bits, so the rtl check's reading of the RTL as written pairs none of their flip-flops
+# and fails (run f01). With the entry, as in release 1.1's configuration, the check proves every register but the
+# five CORDIC queue points, as it does on release 1.2.
+[[retimed]]
+registers = ["u_fft.u_delay4.taps*", "u_fft.u_delay5.taps*"]
+reason = "arrays mapped as memories by synthesis; names follow its word layout, so what they feed is compared by the random runs"
 
 [[allow]]
 what = "unread_input"
