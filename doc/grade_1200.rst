@@ -330,7 +330,7 @@ skew, clk_rf at SS, TT, FF          80 ps                    50.1, 41.7, 36.6 ps
 skew at SS, acq, dig, mem, pclk     80 ps                    20.0, 16.9, 61.7, 9.1 ps
 static IR drop                      3%                       2.65% (VSS), 2.41% (VDD)
 SLVT share                          35%                      0.2% (114 of 66,842 cells)
-idle to full standard-cell power    15%                      4.08% (1.677 against 41.089 mW)
+idle to full standard-cell power    15%                      4.14% (1.700 against 41.089 mW, f01)
 sustained full load, block          reported                 78.7 mW (37.6 memories, estimate)
 workload average power              reported                 63.9 mW (48.0 memories, estimate)
 starting utilization, die           54%, 26,000 um2          54.5%, 24,361 um2, aspect 1.500

@@ -296,7 +296,7 @@ skew, clk_rf at SS, TT, FF          80 ps                    48.5, 37.0, 32.8 ps
 skew at SS, acq, dig, mem, pclk     80 ps                    19.3, 17.6, 27.8, 9.8 ps
 static IR drop                      3%                       2.06% (VDD), 2.05% (VSS)
 SLVT share                          35%                      1.6% (1,049 of 67,590 cells)
-idle to full standard-cell power    15%                      4.39% (1.560 against 35.504 mW, TT)
+idle to full standard-cell power    15%                      4.45% (1.581 against 35.504 mW, TT, f01)
 sustained full load, block          reported                 69.0 mW (33.5 memories, estimate)
 workload average power              reported                 61.8 mW (47.2 memories, estimate)
 cells at synthesis, placed          about 62,000             62,120, 67,590

@@ -53,6 +53,7 @@ w05  wide, plan as written 62,131 (1) -36.6     -262.2 n/a       n/a      n/a   
 w06  FFT macros under M7   62,131 (1) n/a       n/a    n/a       n/a      n/a     8,153 (1) w01-w06
 w07  wide, fresh clone     67,590     +21.9 (3) n/a    +7.0 (3)  none     0 (12)  9,565     w07
 w08  all four, new machine 67,590     +21.9 (3) n/a    +7.0 (3)  none     0 (12)  9,565     w08
+f01  1.4 laid out, all five 66,564     +19.7 (3) n/a    +6.2 (3)  none     0 (12)  9,346     f01
 ==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
 
 (1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
@@ -92,6 +93,8 @@ release commit      run   run's       what                                  verd
 1.3     ``6682ba0`` w08   ``d7a0946`` ``make signoff`` in a fresh clone     ``SIGNOFF PASS``, 29 passed; release
                                       on a new machine, the derivative      run 29 passed; releases 1.0 to 1.2
                                       at 12 threads throughout              again 29, 30 and 29
+1.4     ``91d8aa0`` f01   ``91d8aa0`` the layout at ``247a306``, the        ``SIGNOFF PASS``, release run 30 passed
+                                      release run at ``91d8aa0``
 ======= =========== ===== =========== ===================================== ======================================
 
 Release 1.0's RTL, constraints and flow at ``45ca5cb`` are those of
@@ -145,4 +148,5 @@ the runs table gives the file name without ``.rst``.
 - ``w01-w06.rst``: the wide derivative's floorplan and tree-stage trials
 - ``w07.rst``: every release and the wide derivative from a fresh clone
 - ``w08.rst``: the same on a new machine, the derivative at 12 threads
+- ``f01.rst``: release 1.4 laid out, every release rebuilt, the power ratio with events in the idle window
 - ``p01_eco_pin_access.rst``: the 1200 grade's ECO route stopping on a pin
