@@ -35,11 +35,18 @@ signed off.** Run f01 (runs/f01.rst) built every release on this machine at
 `247a306`, each stage at 12 threads and one detailed route at a time, and
 signed release 1.4 off at `91d8aa0`:
 
-- Release 1.4, laid out afresh in release 1.3's outline and pin places:
-  the release run (`signoff run signoff/penpont_mkr_wide_fix.toml --release`)
-  ended `SIGNOFF PASS`, 30 passed, its record check 18 of 18 against the row that the earlier run wrote. An earlier full run of the same layout, which wrote the
-  record, failed only the rtl check, which `91d8aa0` mends in the
-  configuration (section Open items and weaknesses).
+- Release 1.4 carries the repairs. `make fix-src` writes its sources
+  (release 1.1's patched sources with `eco/repairs/*.patch` applied) and
+  `make fix` lays them out. It is a new layout run, not an ECO on release
+  1.3's routed database: release 1.3 has no spare cells, and release 1.1's
+  ECO method would leave the new registers out of the scan chains and
+  reroute untouched nets (doc/repairs.rst, section Layout). The outline,
+  pins and supplies are release 1.3's, so it replaces release 1.3 at the
+  top. Its release run (`signoff run signoff/penpont_mkr_wide_fix.toml
+  --release`) ended `SIGNOFF PASS`, 30 passed, with its record check 18 of
+  18. An earlier full run of the same layout, which wrote the record,
+  failed only the rtl check, which `91d8aa0` mends in the configuration
+  (section Open items and weaknesses).
 - `make signoff THREADS=15`, which found every stage built and ran
   `scripts/signoff.sh`: see runs/f01.rst, section Own scripts.
 - Releases 1.0 to 1.3 rebuilt equal to w08: the same final database,
@@ -218,7 +225,7 @@ committed.
 | LEF | `penpont_mkr.lef` | pins on M4 and M5, supplies on M7 |
 | Liberty | `penpont_mkr_ss.lib`, `penpont_mkr_ff.lib` | SS 0.63 V 100 C, FF 0.77 V 0 C; memory arcs are estimates |
 | SDC | `constraints/penpont_mkr_func.sdc`, `penpont_mkr_shift.sdc` | functional mode and scan shift |
-| clock report, worst paths | `runs/r12_*.txt`, `runs/e04_*.txt`, `runs/g08_*.txt`, `runs/w07_*.txt` | |
+| clock report, worst paths | `runs/r12_*.txt`, `runs/e04_*.txt`, `runs/g08_*.txt`, `runs/w07_*.txt`, `runs/f01_*.txt` | |
 
 ## Documents
 
