@@ -159,8 +159,33 @@ positive, the smallest the FFT output to the trace unit at +23.2 ps; scan
 shift 8 of 8 chains with 0 mismatches; the four-state reset simulation 28
 passed.
 
-``make signoff THREADS=15`` then found every stage built and ran
-``scripts/signoff.sh``. It had not ended when this record was written.
+``make signoff THREADS=15`` (at ``aa9ca72``, stage inputs as at
+``247a306``) then found every stage built and ran ``scripts/signoff.sh``,
+the five designs side by side at 3 threads each, beside release 1.4's
+release run at 4 threads and the power ratio of release 1.1::
+
+  SIGNOFF PASS penpont_mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr-edge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr_wide_fix: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  scripts/signoff.sh: line 12: 28605 Killed                  "$@"
+  == sign-off of the wide derivative, every group in both modes: FAIL, 223 s
+  51 passed, 1 failed
+
+The wide derivative's sign-off was ended by the kernel's out-of-memory
+killer 223 s in (``Out of memory: Killed process 28605 (python3)``, 6.4 GB
+resident), with the machine full of the other runs. Its checks up to then
+had passed (lock, placement, size, structure, grid, design, crossings). Every
+own script of the five passed, with release 1.4's figures above and the
+power ratios of the table above to the last digit. The derivative's
+sign-off was started again at 2 threads with its own output folder, once the
+other sign-offs had ended their large steps (a first restart was stopped by
+the same killer, as intended, since it ran with a raised out-of-memory
+score)::
+
+  SIGNOFF PASS penpont_mkr_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed 18 of 18 against w07's row.
 
 Released databases
 ------------------

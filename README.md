@@ -47,8 +47,12 @@ signed release 1.4 off at `91d8aa0`:
   18. An earlier full run of the same layout, which wrote the record,
   failed only the rtl check, which `91d8aa0` mends in the configuration
   (section Open items and weaknesses).
-- `make signoff THREADS=15`, which found every stage built and ran
-  `scripts/signoff.sh`: see runs/f01.rst, section Own scripts.
+- `make signoff THREADS=15` found every stage built and ran
+  `scripts/signoff.sh`: 51 passed, 1 failed. `SIGNOFF PASS` for releases
+  1.0 (29), 1.1 (30), 1.2 (29) and 1.4 (30), and every own script of the
+  five passed. The wide derivative's sign-off was ended by the kernel's
+  out-of-memory killer 223 s in, beside the other runs; run again on its
+  own output folder it ended `SIGNOFF PASS`, 29 passed, record 18 of 18.
 - Releases 1.0 to 1.3 rebuilt equal to w08: the same final database,
   netlist, DEF, undated SPEF and undated GDS (release 1.1's database with
   its 187 bytes of record order, as since e06).
@@ -72,7 +76,7 @@ the defects that release 1.4 repairs (doc/repairs.rst):
 | 1.0 | `45ca5cb` (RTL, constraints and flow of `4880dc1`) | r12, r14; rebuilt in g08, w07, w08 and f01 with the same final database, netlist and DEF as r14, and the same SPEF and GDS but their dates |
 | 1.1 | `e05e663` | e05, e06; rebuilt in g08, w07, w08 and f01 with the same netlist, DEF, undated SPEF and undated GDS as e05 |
 | 1.2 | `3631be7` | g08; rebuilt in w07, w08 and f01 with the same final database, netlist, DEF, undated SPEF and undated GDS |
-| 1.3 | `6682ba0` | w07; rebuilt in w08 and f01 at 12 threads, w08 with the same 18 recorded figures, f01 with the same files as w08 |
+| 1.3 | `6682ba0` | w07; rebuilt in w08 and f01 at 12 threads, w08 with the same 18 recorded figures, f01 with the same files as w08 and `SIGNOFF PASS` again |
 | 1.4 | `91d8aa0` (RTL, constraints and flow of `c78451d`; sign-off configuration of `91d8aa0`) | f01 |
 
 The repository holds no tags. Every run is recorded in
