@@ -24,8 +24,8 @@ step() {
   fi
 }
 
-# The five designs run side by side, each with a fifth of the threads and a log of its own; their counts are
-# added at the end.
+# The six designs run in groups of their own, at most SIGNOFF_GROUPS at once, each with its share of the threads and a log of
+# its own; their counts are added at the end.
 release_1_0() {
 step "sign-off of release 1.0, every group in both modes" signoff run signoff/penpont_mkr.toml -D build="$build" -j "$threads"
 step "reference model" python3 model/check_model.py
@@ -156,19 +156,62 @@ step "cross-block paths of release 1.4" env DESIGN=penpont_mkr_wide_fix DB="$fix
   SPEF="$fix/6_final.spef" openroad -no_splash -exit scripts/cross_paths.tcl
 }
 
+# release 1.5, release 1.4's sources with the tag order repair of eco/tag_order/, laid out afresh in release 1.3's
+# outline
+release_1_5() {
+tag="${TAG:-build/penpont_mkr_wide_tag}"
+step "sign-off of release 1.5, every group in both modes" \
+  signoff run signoff/penpont_mkr_wide_tag.toml -D build="$tag" -j "$threads"
+step "reference model of release 1.5" bash -c "cd $tag/src && python3 model/check_model.py"
+
+tag_reset_sim() {
+  local files
+  files=$(python3 -c 'import json; print(" ".join(json.load(open("flow/penpont_mkr_wide_tag/design.json"))["files"]))') \
+    && [ -n "$files" ] || { echo "no RTL files in flow/penpont_mkr_wide_tag/design.json"; return 1; }
+  # shellcheck disable=SC2086
+  BUILD_DIR="$PWD/build/reset_sim_tag" bash scripts/reset_sim.sh $files
+}
+step "four-state reset simulation of release 1.5" tag_reset_sim
+step "scan shift through every chain of release 1.5's routed netlist" \
+  env DESIGN=penpont_mkr_wide_tag SCAN_BUILD=build/scan_shift_tag bash scripts/scan_shift.sh "$tag/6_final.odb"
+for corner in ss tt ff; do
+  step "clock report of release 1.5 at $corner" env DESIGN=penpont_mkr_wide_tag DB="$tag/6_final.odb" CORNER=$corner \
+    SPEF="$tag/6_final.spef" openroad -no_splash -exit scripts/clock_report.tcl
+done
+step "SLVT share and utilization of release 1.5" \
+  env DESIGN=penpont_mkr_wide_tag DB="$tag/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
+step "idle-to-full standard-cell power ratio of release 1.5" env DESIGN=penpont_mkr_wide_tag \
+  POWER_BUILD=build/power_ratio_tag bash scripts/power_ratio.sh "$tag/6_final.v" "$tag/6_final.spef"
+step "floorplan check of release 1.5's final database" env DESIGN=penpont_mkr_wide_tag BUILD="$tag" \
+  CHECK_DB="$tag/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+step "trunk rule of release 1.5" env DB="$tag/6_final.odb" openroad -python -exit scripts/ndr_report.py
+step "cross-block paths of release 1.5" env DESIGN=penpont_mkr_wide_tag DB="$tag/6_final.odb" \
+  SPEF="$tag/6_final.spef" openroad -no_splash -exit scripts/cross_paths.tcl
+}
+
+# At most SIGNOFF_GROUPS groups run at once, each with its share of the threads: a sign-off takes up to 8 GB, and five
+# side by side beside other runs once brought the machine to its memory limit (run f01).
 logs=build/signoff_logs
 mkdir -p "$logs"
-threads=$(( (threads + 4) / 5 ))
-for group in release_1_0 release_1_1 grade_1200 wide_derivative release_1_4; do
+groups="${SIGNOFF_GROUPS:-3}"
+threads=$(( (threads + groups - 1) / groups ))
+all_groups="release_1_0 release_1_1 grade_1200 wide_derivative release_1_4 release_1_5"
+running=0
+for group in $all_groups; do
+  if [ "$running" -ge "$groups" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
   rm -f "$logs/$group.count" "$logs/$group.failures"
   (
     "$group"
     printf '%s\n' "${failures[@]}" > "$logs/$group.failures"
     echo "$passed $failed" > "$logs/$group.count"
   ) > "$logs/$group.log" 2>&1 &
+  running=$((running + 1))
 done
 wait
-for group in release_1_0 release_1_1 grade_1200 wide_derivative release_1_4; do
+for group in $all_groups; do
   cat "$logs/$group.log"
   if [ ! -s "$logs/$group.count" ]; then
     failed=$((failed + 1))
