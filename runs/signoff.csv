@@ -77,3 +77,19 @@ penpont_mkr_wide_fix,setup_slack_ns,0.019654
 penpont_mkr_wide_fix,synth_cells,61750
 penpont_mkr_wide_fix,timed_endpoints,43844
 penpont_mkr_wide_fix,wire_length_um,305881
+penpont_mkr_wide_tag,bench_frame_cycles,256
+penpont_mkr_wide_tag,bench_trigger_latency_cycles,295
+penpont_mkr_wide_tag,cell_area_um2,9636.84
+penpont_mkr_wide_tag,core_area_um2,22979.4
+penpont_mkr_wide_tag,die_area_um2,24869
+penpont_mkr_wide_tag,die_aspect,2
+penpont_mkr_wide_tag,excepted_endpoints,3144
+penpont_mkr_wide_tag,exceptions,80
+penpont_mkr_wide_tag,hold_slack_ns,0.001182
+penpont_mkr_wide_tag,max_delays_ns,15.791
+penpont_mkr_wide_tag,period_ns,0.941
+penpont_mkr_wide_tag,power_mw,61.9307
+penpont_mkr_wide_tag,setup_slack_ns,0.022359
+penpont_mkr_wide_tag,synth_cells,62766
+penpont_mkr_wide_tag,timed_endpoints,44304
+penpont_mkr_wide_tag,wire_length_um,317946
