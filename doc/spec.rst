@@ -166,6 +166,25 @@ frames with a 16-bit frame tag that increments for every frame opened, skips
 one value between streams in the one case given in section Peak and markers,
 and is cleared only by rst_rf_n.
 
+A tag names a frame but does not order frames of different streams: a stream
+that takes fewer than N/2 + 1 samples opens one frame and reads none, so any
+number of tags can pass between two streams. Neither the alignment unit nor
+the record unit orders two frames by the difference of their tags. The
+alignment unit keeps the tag of each complete frame, in the slot of its tag
+modulo 4, from frame_done until the trace unit decides that frame, and numbers
+the complete frames with a 16-bit count that only frame_done advances. A
+decided frame is complete when its slot holds its tag. The record unit takes
+the trace results of complete frames only, and pairs them with their event
+fields by that number, which frames that open and are never read do not
+change. The trace unit's test of the first frame of a stream compares tags for
+equality only (section Peak and markers). The window and trace units compare a
+frame's tag with a pending snapshot's (Penpont-MKR interface manual, section
+Configuration snapshots). That comparison meets only frames within a few tags
+of the snapshot's: a snapshot still pending when no frame is in flight is
+loaded at once, frames are in flight only while a stream is read and for the
+drain after it, and each frame that opens and is never read takes a stream of
+its own.
+
 Overlap buffer
 --------------
 
@@ -194,8 +213,9 @@ to the window unit in full, because the FFT takes whole frames only. The words
 not yet read at the stop are sent as zeros and are not read from the buffer.
 Such a frame has no frame_done, and it is the last frame to reach the trace
 unit before the next stream start. Its trace results must give no RF trigger
-and no record, so the alignment unit drops its ``trig_valid`` and the record
-unit drops its ``res_valid`` without counting a lost record.
+and no record: the alignment unit holds no tag of its own for it (section
+Frames), so it drops its ``trig_valid`` and the record unit drops its
+``res_valid`` without counting a lost record.
 
 The stream is gap-free while the channel runs, and a stream break is handled
 as the Penpont-MKR interface manual, section RF input stream, gives.
@@ -413,10 +433,13 @@ input unit, while it waits for a stream start, skips one tag when the next tag
 is that of the last frame read plus 1. A frame is therefore the first of its
 stream when it is the first frame since rst_rf_n, or when its tag is not the
 tag of the previous frame plus 1. This holds however soon a new stream starts
-after a stop and however many frames open between two streams. The result is
-taken at the frame's last bin and held in a register until the frame is
-decided, and the edge term acts only at the decision, so a flag that has been
-decided is not changed while the record unit waits for it.
+after a stop and however many frames open between two streams. The test
+compares tags for equality; whether a decided frame is complete, and so gives
+its flags as an RF trigger, is decided from the tags that the alignment unit
+holds for complete frames, never from the distance between two tags (section
+Frames). The result is taken at the frame's last bin and held in a register
+until the frame is decided, and the edge term acts only at the decision, so a
+flag that has been decided is not changed while the record unit waits for it.
 
 The flags leave as the RF trigger given in the Penpont-MKR interface manual,
 section RF trigger, and are written to record bits 76 to 72. The edge mode
@@ -489,9 +512,10 @@ Records
 =======
 
 A frame's record is assembled when its trace results and its event fields are
-both ready, and crosses to clk_mem as one 256-bit word through a held register
-with request and acknowledge. One record is pending at a time; if the next
-one is ready before the acknowledge, it is dropped and counted in CNT_REC_LOST.
+both ready, paired by the number of the complete frame (section Frames), and
+crosses to clk_mem as one 256-bit word through a held register with request
+and acknowledge. One record is pending at a time; if the next one is ready
+before the acknowledge, it is dropped and counted in CNT_REC_LOST.
 
 Layout
 ------

@@ -103,11 +103,20 @@ Event fields (alignment to record)
 
 ================= ====== ====================================================
 ev_valid          1      one cycle: a complete frame's event fields closed
-ev_tag            16     frame tag
+ev_seq            16     number of the complete frame (specification, section
+                         Frames)
 ev_start          48     timestamp of the frame's first sample
 ev_fields         24     record bits 71:48 (analog bits 11:0, digital 23:12)
 ev_late           2      record bits 78:77 (bit 0 analog)
+res_keep          1      the frame last decided is complete; set at its
+                         ``trig_valid`` and held to the next
+res_seq           16     number of that frame, when complete
 ================= ====== ====================================================
+
+The record unit takes ``res_valid`` only with ``res_keep`` and joins the
+results with the event fields whose ``ev_seq`` equals ``res_seq``. Releases
+1.0 to 1.4 carry the frame tag in ``ev_tag`` in place of ``ev_seq``, and have
+neither ``res_keep`` nor ``res_seq``.
 
 Event FIFOs (link to alignment)
 ===============================
