@@ -195,7 +195,8 @@ logs=build/signoff_logs
 mkdir -p "$logs"
 groups="${SIGNOFF_GROUPS:-3}"
 threads=$(( (threads + groups - 1) / groups ))
-all_groups="release_1_0 release_1_1 grade_1200 wide_derivative release_1_4 release_1_5"
+# SIGNOFF_ONLY names some of the groups, to run them again alone
+all_groups="${SIGNOFF_ONLY:-release_1_0 release_1_1 grade_1200 wide_derivative release_1_4 release_1_5}"
 running=0
 for group in $all_groups; do
   if [ "$running" -ge "$groups" ]; then
