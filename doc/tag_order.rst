@@ -114,7 +114,8 @@ cells at synthesis, placed          about 62,000             62,766, 67,844
 starting utilization, die           54%, 25,500 um2, 2:1     54.3%, 24,869 um2, 2.000
 utilization routed                                           60.4%
 trigger latency, frame period       295 (300), 256 cycles    295, 256
-DRC, judged markers                 none                     none in the default draw
+DRC, judged markers                 none                     none in the default draw and in
+                                                             ``--seed 2``
 scan shift, reset simulation        every chain, no unknown  8 of 8, pass
 =================================== ======================== =====================================
 

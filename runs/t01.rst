@@ -170,10 +170,32 @@ CI
 beside the release run: 31 passed, 0 failed, 23 min 15 s, with the five
 placements side by side at three threads each.
 
+make signoff
+------------
+
+``make signoff THREADS=15`` in the working checkout at ``4b6dd18`` (the
+uncommitted changes were documents) found every stage of the six designs
+built, ran release 1.1's timing check and the route diffs again, and ran
+``scripts/signoff.sh``, three groups at a time at 5 threads each, from 23:04
+to 00:48::
+
+  SIGNOFF PASS penpont_mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr-edge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS penpont_mkr_wide_fix: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS penpont_mkr_wide_tag: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  64 passed, 0 failed
+
+Every own script of the six passed. The power ratios were those of f01 for
+releases 1.0 to 1.4 (4.47%, 4.48%, 4.14%, 4.45% and 4.34%) and of t01 above
+for release 1.5 (4.45%).
+
 Not run
 -------
 
-Releases 1.0 to 1.4 were not rebuilt and no ``make signoff`` ran in t01; a
-``make fix`` in the working checkout found every stage of release 1.4 built
-and reran only its route diff. Release 1.5 had one DRC draw, the sign-off's
-default.
+Releases 1.0 to 1.4 were not rebuilt; a ``make fix`` in the working
+checkout found every stage of release 1.4 built and reran only its route
+diff. Release 1.5 had two DRC draws: the sign-off's default and ``--only drc
+--seed 2`` (run on its own output folder afterwards: 0 judged markers, 18,606
+stock markers in 16 rules on 56 of 276 windows).

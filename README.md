@@ -57,9 +57,13 @@ each stage at 12 threads, and signed it off:
 - The stream break run of its bench fails on the RTL of releases 1.0, 1.1
   and 1.4 (records lost, an RF trigger from a discarded frame) and passes on
   release 1.5's.
-- t01 did not build releases 1.0 to 1.4 again. Their stage inputs are
-  unchanged: `make fix` in t01 found every stage of release 1.4 built and
-  reran only its route diff. Their last rebuild is run f01's, below.
+- `make signoff THREADS=15` in the working checkout at `4b6dd18` found every
+  stage of the six designs built and ran `scripts/signoff.sh`, three groups
+  at a time at 5 threads each: 64 passed, 0 failed. `SIGNOFF PASS` for
+  releases 1.0 (29), 1.1 (30), 1.2 (29), 1.3 (29), 1.4 (30) and 1.5 (30),
+  and every own script of the six passed, with the power ratios of the
+  targets table. t01 did not build releases 1.0 to 1.4 again; their stage
+  inputs are unchanged since f01, below, which last rebuilt them.
 
 Run f01 (runs/f01.rst) built releases 1.0 to 1.4 on this machine at
 `247a306`, each stage at 12 threads and one detailed route at a time, and
@@ -121,7 +125,7 @@ The repository holds no tags. Every run is recorded in
 
 | target | limit | 1.0 (r12, `4880dc1`) | 1.1 (e04, `d5eadd5`) | 1.2 (g08, `3631be7`) | 1.3 (w07, `6682ba0`) | 1.4 (f01, `91d8aa0`) | 1.5 (t01, `6ed97bc`) |
 |---|---|---|---|---|---| --- | --- |
-| sign-off | `SIGNOFF PASS` | 28 passed; release run 29 | e05 29; release run 30 | 28 passed; release run 29 | 28 passed; release run 29 | 30 passed; release run `SIGNOFF PASS`, 30 passed | 29 passed; release run `SIGNOFF PASS`, 30 passed |
+| sign-off | `SIGNOFF PASS` | 28 passed; release run 29 | e05 29; release run 30 | 28 passed; release run 29 | 28 passed; release run 29 | 30 passed; release run `SIGNOFF PASS`, 30 passed | 29 passed; release run `SIGNOFF PASS`, 30 passed; `make signoff` 30 passed |
 | clk_rf period | 941 ps; 833.3 ps for 1.2 | met | met | met | met (941 ps) | met (941 ps) | met (941 ps) |
 | setup, both modes, every corner | no violation | +18.5 ps (func, SS) | +19.5 ps | +13.8 ps (func, SS) | +21.9 ps (func, SS) | +19.7 ps (func, SS) | +22.4 ps (func, SS) |
 | hold, both modes, every corner | no violation | +6.4 ps (FF) | +6.1 ps | +6.8 ps (FF) | +7.0 ps (FF) | +6.2 ps (FF) | +1.2 ps (FF, from the input scan_in[5]) |
@@ -241,8 +245,9 @@ whole workload run, with frames streaming for about a third of it.
   rests on reasoning (specification, section Frames), with no bench run of
   its own. The bench's new segments open their 2^15 one-sample streams with
   clk_acq, clk_dig and clk_mem paused, as release 1.4's tag test does. Its
-  DRC had one draw, the sign-off's default, with no judged marker. t01 ran
-  no `make signoff`; releases 1.0 to 1.4 were last rebuilt in f01.
+  DRC had two draws, the sign-off's default and `--seed 2`, each with no
+  judged marker. Releases 1.0 to 1.4 were last rebuilt in f01; t01's
+  `make signoff` found their stages built.
 - Power ratio: the idle window takes the highest event rate that the bench
   offers (integration notes, section Power); no lower rate was run.
 
@@ -304,9 +309,11 @@ the run records, `eco/trig_edge/` release 1.1's patch set, `eco/repairs/`
 release 1.4's, `eco/tag_order/` release 1.5's and `signoff/` the sign-off
 configurations and limits.
 
-Releases 1.4 and 1.5 are new layouts, so they need none of release 1.1's ECO scripts
-(`flow/lib/change.tcl`, `change_procs.tcl`, `change_route.tcl`,
+Releases 1.4 and 1.5 are new layouts, so they need none of release 1.1's ECO
+scripts (`flow/lib/change.tcl`, `change_procs.tcl`, `change_route.tcl`,
 `change_check.tcl`, `eco_cones.py`, `flow/penpont_mkr/change_trig_edge.tcl`
-and `trig_edge_import.txt`). Neither `make fix`, `make tag` nor CI runs them. They stay
-in the tree for release 1.1, which `make edge` and `make signoff` rebuild
-from release 1.0's database with them; they ran at `247a306` in run f01.
+and `trig_edge_import.txt`). Neither `make fix`, `make tag` nor CI runs
+them. They stay in the tree for release 1.1, which `make edge` and `make
+signoff` rebuild from release 1.0's database with them; they ran in full at
+`247a306` in run f01, and at `4b6dd18` t01's `make signoff` found their
+stages built and ran `change_check.tcl` again.
