@@ -20,6 +20,7 @@ TOP := penpont_mkr
 EDGE := build/penpont_mkr_edge
 FIX := build/penpont_mkr_wide_fix
 TAG := build/penpont_mkr_wide_tag
+JOIN := build/penpont_mkr_wide_join
 # the constraints that the block's setup names; the wide derivative takes release 1.0's
 SDC := $(shell sed -n 's/^set sdc_\(func\|shift\) \(.*\)$$/\2/p' $(BLOCK)/setup.tcl)
 LOAD := flow/lib/load.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
@@ -46,9 +47,9 @@ endif
 ifeq ($(DESIGN),penpont_mkr_wide)
 SHARED_BLOCK := flow/penpont_mkr/clock.tcl flow/penpont_mkr/clock_repair.tcl scripts/pin_order.tcl tests/pin_order/penpont_mkr.txt
 endif
-# Releases 1.4 and 1.5 take the wide derivative's block files whole, and their sources are patched again. Their stage
+# Releases 1.4 to 1.6 take the wide derivative's block files whole, and their sources are patched again. Their stage
 # inputs are extended here, since the lists above are expanded before SHARED_BLOCK is set.
-ifneq ($(filter $(DESIGN),penpont_mkr_wide_fix penpont_mkr_wide_tag),)
+ifneq ($(filter $(DESIGN),penpont_mkr_wide_fix penpont_mkr_wide_tag penpont_mkr_wide_join),)
 WIDE_SETUP := flow/penpont_mkr_wide/setup.tcl
 WIDE_CLOCK := flow/penpont_mkr_wide/clock.tcl flow/penpont_mkr_wide/clock_repair.tcl flow/penpont_mkr/clock.tcl \
   flow/penpont_mkr/clock_repair.tcl
@@ -68,6 +69,9 @@ endif
 ifeq ($(DESIGN),penpont_mkr_wide_tag)
 $(BUILD)/1_synth.hash: $(TAG)/src/applied
 endif
+ifeq ($(DESIGN),penpont_mkr_wide_join)
+$(BUILD)/1_synth.hash: $(JOIN)/src/applied
+endif
 
 OPENROAD := openroad -no_init -exit
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(or $(3),$(BUILD))/stage_times.txt
@@ -80,7 +84,7 @@ stamp = mkdir -p $(BUILD); { echo "$(2)"; cat $(2); } | sha1sum > $(1).new.$$$$;
 # a recipe that fails leaves no target behind that a later make would take as built
 .DELETE_ON_ERROR:
 
-.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src edge edge-synth edge-change edge-route fix-src tag-src FORCE
+.PHONY: all ci signoff synth floorplan place cts route eco final views check-floorplan edge-src edge edge-synth edge-change edge-route fix-src tag-src join-src FORCE
 all: views
 
 synth: $(BUILD)/1_synth.v
@@ -92,11 +96,11 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
-signoff: grade wide fix tag views edge
+signoff: grade wide fix tag join views edge
 	bash scripts/signoff.sh
 # The 1200 grade and the wide derivative in a make of their own; BUILD and RTL_FILES of this one are exported and
 # would win over their defaults.
-.PHONY: grade wide fix tag
+.PHONY: grade wide fix tag join
 grade: edge-src
 	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_1200 views
 wide: edge-src
@@ -105,6 +109,8 @@ fix: fix-src
 	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_wide_fix views
 tag: tag-src
 	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_wide_tag views
+join: join-src
+	env -u BUILD -u RTL_FILES $(MAKE) DESIGN=penpont_mkr_wide_join views
 views: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib
 
 HASHES := $(addprefix $(BUILD)/,1_synth.hash 2_floorplan.hash 3_place.hash 4_cts.hash 5_route.hash 5_eco.hash 6_final.hash 6_views.hash)
@@ -145,7 +151,7 @@ $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib &: $(BUILD)/6_
 
 # The wide derivative's ECO stage routes only the nets that it changes, with the non-default rules on; the nets
 # whose wiring changed are counted, and a clock net among them fails the stage.
-ifneq ($(filter $(DESIGN),penpont_mkr_wide penpont_mkr_wide_fix penpont_mkr_wide_tag),)
+ifneq ($(filter $(DESIGN),penpont_mkr_wide penpont_mkr_wide_fix penpont_mkr_wide_tag penpont_mkr_wide_join),)
 views: $(BUILD)/5_eco_route_diff.txt
 endif
 $(BUILD)/5_eco_route_diff.txt: $(BUILD)/5_eco.odb $(BUILD)/5_route.odb scripts/route_diff.py
@@ -206,6 +212,20 @@ $(TAG)/src/applied: $(TAG)/src.hash $(FIX)/src/applied
 	rm $(TAG)/src/applied
 	for patch in $(TAG_PATCHES); do \
 	  patch -p1 -s -d $(TAG)/src < $$patch; \
+	done
+	touch $@
+
+# release 1.6: release 1.5's sources copied and patched again by eco/join_reset/
+JOIN_PATCHES := $(sort $(wildcard eco/join_reset/*.patch))
+join-src: $(JOIN)/src/applied
+$(JOIN)/src.hash: FORCE
+	@mkdir -p $(JOIN); $(call stamp,$@,$(EDGE_SOURCES) $(FIX_PATCHES) $(TAG_PATCHES) $(JOIN_PATCHES))
+$(JOIN)/src/applied: $(JOIN)/src.hash $(TAG)/src/applied
+	rm -rf $(JOIN)/src
+	cp -r $(TAG)/src $(JOIN)/src
+	rm $(JOIN)/src/applied
+	for patch in $(JOIN_PATCHES); do \
+	  patch -p1 -s -d $(JOIN)/src < $$patch; \
 	done
 	touch $@
 

@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-# The six designs run in groups of their own, at most SIGNOFF_GROUPS at once, each with its share of the threads and a log of
+# The seven designs run in groups of their own, at most SIGNOFF_GROUPS at once, each with its share of the threads and a log of
 # its own; their counts are added at the end.
 release_1_0() {
 step "sign-off of release 1.0, every group in both modes" signoff run signoff/penpont_mkr.toml -D build="$build" -j "$threads"
@@ -189,6 +189,39 @@ step "cross-block paths of release 1.5" env DESIGN=penpont_mkr_wide_tag DB="$tag
   SPEF="$tag/6_final.spef" openroad -no_splash -exit scripts/cross_paths.tcl
 }
 
+# release 1.6, release 1.6's sources with the record join repair of eco/join_reset/, laid out afresh in release 1.3's
+# outline
+release_1_6() {
+join="${JOIN:-build/penpont_mkr_wide_join}"
+step "sign-off of release 1.6, every group in both modes" \
+  signoff run signoff/penpont_mkr_wide_join.toml -D build="$join" -j "$threads"
+step "reference model of release 1.6" bash -c "cd $join/src && python3 model/check_model.py"
+
+join_reset_sim() {
+  local files
+  files=$(python3 -c 'import json; print(" ".join(json.load(open("flow/penpont_mkr_wide_join/design.json"))["files"]))') \
+    && [ -n "$files" ] || { echo "no RTL files in flow/penpont_mkr_wide_join/design.json"; return 1; }
+  # shellcheck disable=SC2086
+  BUILD_DIR="$PWD/build/reset_sim_join" bash scripts/reset_sim.sh $files
+}
+step "four-state reset simulation of release 1.6" join_reset_sim
+step "scan shift through every chain of release 1.6's routed netlist" \
+  env DESIGN=penpont_mkr_wide_join SCAN_BUILD=build/scan_shift_join bash scripts/scan_shift.sh "$join/6_final.odb"
+for corner in ss tt ff; do
+  step "clock report of release 1.6 at $corner" env DESIGN=penpont_mkr_wide_join DB="$join/6_final.odb" CORNER=$corner \
+    SPEF="$join/6_final.spef" openroad -no_splash -exit scripts/clock_report.tcl
+done
+step "SLVT share and utilization of release 1.6" \
+  env DESIGN=penpont_mkr_wide_join DB="$join/6_final.odb" openroad -no_splash -exit scripts/cell_share.tcl
+step "idle-to-full standard-cell power ratio of release 1.6" env DESIGN=penpont_mkr_wide_join \
+  POWER_BUILD=build/power_ratio_join bash scripts/power_ratio.sh "$join/6_final.v" "$join/6_final.spef"
+step "floorplan check of release 1.6's final database" env DESIGN=penpont_mkr_wide_join BUILD="$join" \
+  CHECK_DB="$join/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+step "trunk rule of release 1.6" env DB="$join/6_final.odb" openroad -python -exit scripts/ndr_report.py
+step "cross-block paths of release 1.6" env DESIGN=penpont_mkr_wide_join DB="$join/6_final.odb" \
+  SPEF="$join/6_final.spef" openroad -no_splash -exit scripts/cross_paths.tcl
+}
+
 # At most SIGNOFF_GROUPS groups run at once, each with its share of the threads: a sign-off takes up to 8 GB, and five
 # side by side beside other runs once brought the machine to its memory limit (run f01).
 logs=build/signoff_logs
@@ -196,7 +229,7 @@ mkdir -p "$logs"
 groups="${SIGNOFF_GROUPS:-3}"
 threads=$(( (threads + groups - 1) / groups ))
 # SIGNOFF_ONLY names some of the groups, to run them again alone
-all_groups="${SIGNOFF_ONLY:-release_1_0 release_1_1 grade_1200 wide_derivative release_1_4 release_1_5}"
+all_groups="${SIGNOFF_ONLY:-release_1_0 release_1_1 grade_1200 wide_derivative release_1_4 release_1_5 release_1_6}"
 running=0
 for group in $all_groups; do
   if [ "$running" -ge "$groups" ]; then

@@ -1,0 +1,1 @@
+source flow/penpont_mkr_wide/clock_repair.tcl
