@@ -77,6 +77,22 @@ penpont_mkr_wide_fix,setup_slack_ns,0.019654
 penpont_mkr_wide_fix,synth_cells,61750
 penpont_mkr_wide_fix,timed_endpoints,43844
 penpont_mkr_wide_fix,wire_length_um,305881
+penpont_mkr_wide_join,bench_frame_cycles,256
+penpont_mkr_wide_join,bench_trigger_latency_cycles,295
+penpont_mkr_wide_join,cell_area_um2,9648.42
+penpont_mkr_wide_join,core_area_um2,22979.4
+penpont_mkr_wide_join,die_area_um2,24869
+penpont_mkr_wide_join,die_aspect,2
+penpont_mkr_wide_join,excepted_endpoints,3144
+penpont_mkr_wide_join,exceptions,80
+penpont_mkr_wide_join,hold_slack_ns,0.005367
+penpont_mkr_wide_join,max_delays_ns,15.791
+penpont_mkr_wide_join,period_ns,0.941
+penpont_mkr_wide_join,power_mw,61.9062
+penpont_mkr_wide_join,setup_slack_ns,0.008604
+penpont_mkr_wide_join,synth_cells,62866
+penpont_mkr_wide_join,timed_endpoints,44304
+penpont_mkr_wide_join,wire_length_um,315288
 penpont_mkr_wide_tag,bench_frame_cycles,256
 penpont_mkr_wide_tag,bench_trigger_latency_cycles,295
 penpont_mkr_wide_tag,cell_area_um2,9636.84
