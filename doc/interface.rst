@@ -826,9 +826,9 @@ may be lost.
        clk_mem has not acknowledged is ended on the clk_rf side and counted in
        CNT_REC_LOST, and the frame in flight ends. A record that becomes
        ready while the record crossing is in reset is dropped and counted in
-       CNT_REC_LOST, except that the last one can be written after the
-       release. Records of later frames are written as usual, and the next
-       one has bit 80 set.
+       CNT_REC_LOST, except that the last one is written after the release,
+       however many frames complete during the reset. Records of later
+       frames are written as usual, and the next one has bit 80 set.
    * - rst_apb_n
      - The pclk registers return to their reset values. RF_ON returns to 0, so
        the channel is switched off as if software had cleared it. An APB

@@ -176,14 +176,18 @@ the complete frames with a 16-bit count that only frame_done advances. A
 decided frame is complete when its slot holds its tag. The record unit takes
 the trace results of complete frames only, and pairs them with their event
 fields by that number, which frames that open and are never read do not
-change. The trace unit's test of the first frame of a stream compares tags for
-equality only (section Peak and markers). The window and trace units compare a
-frame's tag with a pending snapshot's (Penpont-MKR interface manual, section
-Configuration snapshots). That comparison meets only frames within a few tags
-of the snapshot's: a snapshot still pending when no frame is in flight is
-loaded at once, frames are in flight only while a stream is read and for the
-drain after it, and each frame that opens and is never read takes a stream of
-its own.
+change. It orders the two halves by bit 15 of the difference of their numbers,
+and neither half waits for the other while frames complete: the pairing runs
+in a reset of the record crossing too (section Records), so the two numbers
+stay within a few frames of each other however long a reset is held and
+however many frames complete during it. The trace unit's test of the first
+frame of a stream compares tags for equality only (section Peak and markers).
+The window and trace units compare a frame's tag with a pending snapshot's
+(Penpont-MKR interface manual, section Configuration snapshots). That
+comparison meets only frames within a few tags of the snapshot's: a snapshot
+still pending when no frame is in flight is loaded at once, frames are in
+flight only while a stream is read and for the drain after it, and each frame
+that opens and is never read takes a stream of its own.
 
 Overlap buffer
 --------------
@@ -516,6 +520,22 @@ both ready, paired by the number of the complete frame (section Frames), and
 crosses to clk_mem as one 256-bit word through a held register with request
 and acknowledge. One record is pending at a time; if the next one is ready
 before the acknowledge, it is dropped and counted in CNT_REC_LOST.
+
+The record unit holds the results of the latest complete frame and queues up
+to four frames' event fields. Whenever it holds results and the queue is not
+empty, it compares the held number with that of the queue's head. Event
+fields with the older number are dropped and counted in CNT_REC_LOST; results
+with the older number are dropped uncounted, since their event fields were
+counted when the full queue dropped them; equal numbers make the record. The
+pairing goes on while the record crossing is in reset, and only the launch
+waits: a pair that matches in the reset stays in place. The next frame's
+results replace it, and its event fields are then dropped and counted, or the
+reset ends and it is launched as the first record after the release, with bit
+80 set. Each complete frame's results and event fields reach the unit within
+about two frames of each other and neither waits while frames complete, so
+the two numbers never part by more than a few frames, and bit 15 of their
+difference orders them whatever the length of a reset (Penpont-MKR interface
+manual, section Resets).
 
 Layout
 ------

@@ -127,10 +127,6 @@ diff finds none of the 582 clock nets changed.
 Known limits
 ============
 
-- The record unit orders results and event fields by a 16-bit number, so a
-  crossing reset held while more than 2^15 frames complete would still give
-  the wrong order, as release 1.4's tags did; the number of frames that open
-  between two streams no longer counts.
 - The snapshot comparison of the window and trace units stays a tag
   difference (Penpont-MKR interface manual, section Configuration
   snapshots). The reasoning in the specification, section Frames, that it

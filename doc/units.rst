@@ -114,9 +114,11 @@ res_seq           16     number of that frame, when complete
 ================= ====== ====================================================
 
 The record unit takes ``res_valid`` only with ``res_keep`` and joins the
-results with the event fields whose ``ev_seq`` equals ``res_seq``. Releases
+results with the event fields whose ``ev_seq`` equals ``res_seq``, also while
+the record crossing is in reset (specification, section Records). Releases
 1.0 to 1.4 carry the frame tag in ``ev_tag`` in place of ``ev_seq``, and have
-neither ``res_keep`` nor ``res_seq``.
+neither ``res_keep`` nor ``res_seq``; releases 1.0 to 1.5 pause the join
+during a reset of the record crossing.
 
 Event FIFOs (link to alignment)
 ===============================
