@@ -55,6 +55,7 @@ w07  wide, fresh clone     67,590     +21.9 (3) n/a    +7.0 (3)  none     0 (12)
 w08  all four, new machine 67,590     +21.9 (3) n/a    +7.0 (3)  none     0 (12)  9,565     w08
 f01  1.4 laid out, all five 66,564     +19.7 (3) n/a    +6.2 (3)  none     0 (12)  9,346     f01
 t01  1.5 laid out          67,844     +22.4 (3) n/a    +1.2 (3)  none     0 (12)  9,637     t01
+j01  1.6 laid out          68,053     +8.6 (3)  n/a    +5.4 (3)  none     0 (12)  9,648     j01
 ==== ===================== ========== ========= ====== ========= ======== ======= ========= =======
 
 (1) cells and area at synthesis. (2) the flow's report with extracted parasitics, not sign-off.
@@ -98,6 +99,8 @@ release commit      run   run's       what                                  verd
                                       release run at ``91d8aa0``
 1.5     ``6ed97bc`` t01   ``6ed97bc`` the layout and its first sign-off;    ``SIGNOFF PASS``, 29 passed; release
                                       the release run at ``c2f8e84``        run 30 passed
+1.6     ``4442bbb`` j01   ``4442bbb`` the layout and its first sign-off;    ``SIGNOFF PASS``, 29 passed; release
+                                      the release run at ``cb92158``        run 30 passed
 ======= =========== ===== =========== ===================================== ======================================
 
 Release 1.0's RTL, constraints and flow at ``45ca5cb`` are those of
@@ -153,4 +156,5 @@ the runs table gives the file name without ``.rst``.
 - ``w08.rst``: the same on a new machine, the derivative at 12 threads
 - ``f01.rst``: release 1.4 laid out, every release rebuilt, the power ratio with events in the idle window
 - ``t01.rst``: release 1.5 laid out and signed off
+- ``j01.rst``: release 1.6 laid out and signed off
 - ``p01_eco_pin_access.rst``: the 1200 grade's ECO route stopping on a pin
