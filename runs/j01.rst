@@ -200,6 +200,20 @@ CI
 beside the first sign-off: 37 passed, 0 failed, 30 min 34 s, with the six
 placements side by side at two threads each.
 
+make signoff
+------------
+
+``SIGNOFF_ONLY=release_1_6 SIGNOFF_GROUPS=1 make signoff THREADS=15`` in the
+working checkout at ``d11e69d`` found every stage of the seven designs built,
+ran release 1.1's timing check and the route diffs again, and ran release
+1.6's group of ``scripts/signoff.sh`` at 15 threads, from 05:22 to 06:35::
+
+  SIGNOFF PASS penpont_mkr_wide_join: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  12 passed, 0 failed
+
+Its own scripts gave the figures above again (power ratio 4.45%, gate root
+30.9 ps, clk_rf skew 42.3 ps at SS).
+
 Not run
 -------
 

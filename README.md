@@ -63,9 +63,13 @@ threads, and signed it off:
 - The reset run of its bench (segment 7: rst_mem_n held while 32,832 frames
   complete) fails on the RTL of releases 1.0, 1.1, 1.4 and 1.5 (no record
   after the release) and passes on release 1.6's.
-- j01 did not build releases 1.0 to 1.5 again and ran no `make signoff`:
-  their stage inputs are unchanged since t01 and f01, whose `make signoff`
-  (t01, at `4b6dd18`) ended `SIGNOFF PASS` for each of them.
+- `SIGNOFF_ONLY=release_1_6 SIGNOFF_GROUPS=1 make signoff THREADS=15` at
+  `d11e69d` found every stage of the seven designs built and ran release
+  1.6's group of `scripts/signoff.sh`: 12 passed, 0 failed, its sign-off
+  `SIGNOFF PASS`, 30 passed, with the figures above. j01 did not build
+  releases 1.0 to 1.5 again nor run their groups: their stage inputs are
+  unchanged since t01 and f01, and t01's `make signoff` (at `4b6dd18`) ended
+  `SIGNOFF PASS` for each of them.
 
 Run t01 (runs/t01.rst) laid release 1.5 out at `6ed97bc` and signed it off:
 its first full sign-off ended `SIGNOFF PASS`, 29 passed (figures recorded at
